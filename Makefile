@@ -37,7 +37,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: ci picture synth units floorplan scan pdn gplace place timing check-floorplan test-check-floorplan ci-place test-ci-checks clean FORCE \
-	cts route eco gds signoff own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
+	cts route eco gds signoff timing-final own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
 	check-scan-enable check-four-state check-scan-shift check-tm2-spacing check-ir-shift test-fill \
 	check-signal-layers test-signal-layers picture-route
 FORCE:
@@ -123,7 +123,9 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/gplace.odb $(STAMPS)/place.sha $(SRAM_LIBS)
 	echo "stage: place done in $$(( $$(date +%s) - start )) s"
 place: $(FLOW_DIR)/place.odb
 
-# Clock tree, then repair in functional mode and in shift mode at the slow and fast corners
+# Clock tree, then repair in functional, shift and capture mode at the slow and fast corners.
+# Capture mode times the status inputs into the SCK-domain synchronizer, clocked from group 3
+# in the test modes: unrepaired, its hold missed by 0.417 ns (run S2).
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(STAMPS)/cts.sha $(SRAM_LIBS)
 	@echo "stage: cts"
 	@start=$$(date +%s); \
@@ -132,7 +134,9 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(STAMPS)/cts.sha $(SRAM_LIBS)
 	  || { tail -20 $(LOGS)/cts_func.log; exit 1; }; \
 	MODE=shift INPUT_STAGE=cts_func OUTPUT_STAGE=cts_shift $(OPENROAD) -log $(LOGS)/cts_shift.log flow/cts_repair.tcl > /dev/null \
 	  || { tail -20 $(LOGS)/cts_shift.log; exit 1; }; \
-	INPUT_STAGE=cts_shift OUTPUT_STAGE=cts $(OPENROAD) -log $(LOGS)/cts.log flow/detail_place.tcl > /dev/null \
+	MODE=capture INPUT_STAGE=cts_shift OUTPUT_STAGE=cts_capture $(OPENROAD) -log $(LOGS)/cts_capture.log flow/cts_repair.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/cts_capture.log; exit 1; }; \
+	INPUT_STAGE=cts_capture OUTPUT_STAGE=cts $(OPENROAD) -log $(LOGS)/cts.log flow/detail_place.tcl > /dev/null \
 	  || { tail -20 $(LOGS)/cts.log; exit 1; }; \
 	echo "stage: cts done in $$(( $$(date +%s) - start )) s"
 cts: $(FLOW_DIR)/cts.odb
@@ -180,6 +184,19 @@ $(REPORTS)/timing_summary.txt: $(FLOW_DIR)/place.odb $(STAMPS)/timing.sha $(SRAM
 	cat $@
 
 timing: $(REPORTS)/timing_summary.txt
+
+# slow-corner timing of the final database in every mode, on its own extraction: the flow's
+# view after the ECO, ahead of sign-off's
+timing-final: $(FLOW_DIR)/final.odb $(SRAM_LIBS)
+	@mkdir -p $(REPORTS) $(LOGS)
+	INPUT_STAGE=final $(OPENROAD) -log $(LOGS)/extract_final.log flow/extract.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/extract_final.log; exit 1; }
+	for mode in func shift capture; do \
+	  MODE=$$mode DATABASE=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef $(OPENROAD) -log $(LOGS)/timing_final_$$mode.log \
+	    flow/timing.tcl > /dev/null || { tail -20 $(LOGS)/timing_final_$$mode.log; exit 1; }; \
+	done
+	cat $(REPORTS)/timing_final_func.summary $(REPORTS)/timing_final_shift.summary $(REPORTS)/timing_final_capture.summary \
+	  | tee $(REPORTS)/timing_final_summary.txt
 
 # floorplan, pad ring and scan check of the placed database
 check-floorplan: $(FLOW_DIR)/place.odb

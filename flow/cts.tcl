@@ -63,14 +63,18 @@ proc load_point {iterm} {
 
 # The stagger gates and the registers of the FCLK root sit in the corner of the logic's L,
 # on every monotone path from the southwest FCLK pad to the far sinks: the north strip's
-# port registers, the east-edge output registers and the SRAM clock pins.
+# port registers, the east-edge output registers and the SRAM clock pins. The gates' enable
+# logic, synthesized cells named _N_, goes with them: left where global placement put it,
+# in pin channel A, its nets were led round the SRAM block twice, and the enable path from
+# phase[0] to gate 1 missed setup by 2.06 ns in the test modes (run S2).
 set centre_x [expr {round(($core_x0 + $block_x0) / 2.0)}]
 set centre_y [expr {round(($core_y0 + $row0_y0) / 2.0)}]
 set moved 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[string match u_core/u_clock/* $name] && ![is_sync_flop $inst]
-      && ([is_flop $inst] || [[$inst getMaster] getName] eq "sg13g2_lgcp_1")} {
+      && ([is_flop $inst] || [[$inst getMaster] getName] eq "sg13g2_lgcp_1"
+          || [regexp {^u_core/u_clock/_[0-9]+_$} $name])} {
     $inst setLocation [dbu $centre_x] [dbu $centre_y]
     incr moved
   }

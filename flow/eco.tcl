@@ -20,6 +20,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The route stage's guides, kept in the database, give the router its starting routes. They
+# are read before any cell changes: after one, the router no longer reads them.
+if {![grt::have_routes]} {
+  error "eco: the routed database has no global routes"
+}
+
 # Note where every cell stands, so that the nets of new and moved cells can be found
 remove_fillers
 set before [dict create]
@@ -68,6 +74,24 @@ array unset ::spans
 lassign [span $::root] earliest latest
 puts [format "eco: %d delay cells, FCLK sinks from %.3f to %.3f ns (new nets estimated)" $::delay_cells $earliest $latest]
 
+# Nets that the resizer changes lose their extracted parasitics. Without an estimate behind
+# them they fell back to wire-load models (EST-0027), which read a detour of 632 fF round the
+# SRAM block as no wire at all: run E2 saw -0.28 ns where sign-off read -3.53. Global-route
+# parasitics cannot serve here: the guides kept in the database do not reach every pin
+# (RSZ-0074 on the first buffered net). Placement estimates stand behind the extracted values.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE).spef
+}
+puts "eco: $mode after balancing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Slew, capacitance and fanout first: the nets led round the SRAM block broke them after
+# the route (410 slew and 135 capacitance misses at the slow corner in run S2)
+repair_design
+
 # Repair hold at both corners, then setup at the slow corner without breaking hold
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 repair_timing -setup -repair_tns 100 -max_passes 5
@@ -110,8 +134,20 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
-# Route the changed nets, fill and reconnect the supplies
+# Route the changed nets
 detailed_route -droute_end_iter 20 -output_drc $::env(REPORTS_DIR_ABS)/eco_${mode}_drc.rpt -verbose 1
+
+# Antenna repair on the detailed routes: diodes beside the gates of each net over the
+# ratio, then the detailed route again for the nets they join, at most three rounds
+set round 0
+while {[set violations [check_antennas]] > 0 && $round < 3} {
+  incr round
+  puts "eco: antenna round $round, $violations nets over the ratio"
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route -droute_end_iter 20 -output_drc $::env(REPORTS_DIR_ABS)/eco_${mode}_antenna_drc.rpt -verbose 1
+}
+
+# Fill and reconnect the supplies
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR_ABS)/eco_${mode}_antenna.rpt

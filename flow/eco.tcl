@@ -3,6 +3,90 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Split a leaf clock net whose sinks lie in groups far apart: each group but the one nearest
+# the driver gets a buf_16 at its middle. The tree builder put 4 sinks 1.1 mm apart on one
+# leaf of group 0's west region (367 fF of wire), and their clock slew was 241.6 ps at the
+# typical corner against 150 ps (run S2). Groups are cut where sinks along the longer axis
+# lie more than gap um apart. Returns the number of buffers.
+proc split_far_clock_net {net prefix gap} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![is_sink_iterm $iterm]} {
+      return 0
+    }
+    lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set xs [lsort -real [lmap entry $loads {lindex $entry 1}]]
+  set ys [lsort -real [lmap entry $loads {lindex $entry 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set groups {}
+  set group [list [lindex $loads 0]]
+  foreach entry [lrange $loads 1 end] {
+    if {[lindex $entry $axis] - [lindex $group end $axis] > $gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $entry
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} {
+    return 0
+  }
+  lassign [inst_center [$driver getInst]] dx dy
+  set nearest -1
+  set best 1e12
+  set index 0
+  set centres {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+    lappend centres [list $x $y]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set count 0
+  set index 0
+  foreach group $groups centre $centres {
+    if {$index == $nearest} {
+      incr index
+      continue
+    }
+    incr index
+    lassign $centre x y
+    while {[[block] findInst $prefix$::split_index] ne "NULL"} {
+      incr ::split_index
+    }
+    set buffer [odb::dbInst_create [block] $master $prefix$::split_index]
+    set branch [odb::dbNet_create [block] ${prefix}${::split_index}_net]
+    $branch setSigType CLOCK
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr count
+  }
+  return $count
+}
+
 set mode $::env(MODE)
 read_db $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE).odb
 read_corner_liberty
@@ -20,8 +104,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The route stage's guides, kept in the database, give the router its starting routes. They
-# are read before any cell changes: after one, the router no longer reads them.
+# The route stage's guides, kept in the database, give the incremental router the other nets'
+# routes. They are loaded before any cell changes: after the clock split, grt::have_routes
+# loaded none in a trial on run D3's database.
 if {![grt::have_routes]} {
   error "eco: the routed database has no global routes"
 }
@@ -43,6 +128,13 @@ foreach net [[block] getNets] {
   }
 }
 puts "eco: $clock_splits buffers split clock nets over 8 loads"
+set far_splits 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] eq "CLOCK" || [is_clock_net $net]} {
+    incr far_splits [split_far_clock_net $net eco_clock_far 200.0]
+  }
+}
+puts "eco: $far_splits buffers split leaf clock nets whose sinks lie over 200 um apart"
 
 # Start the incremental router with the route stage's layer adjustments. The overflow that
 # the route stage left (its own report) must not stop it.
@@ -72,13 +164,15 @@ foreach {pass step_cell step margin} {1 sg13g2_dlygate4sd1_1 0.305 0.15 2 sg13g2
 }
 array unset ::spans
 lassign [span $::root] earliest latest
-puts [format "eco: %d delay cells, FCLK sinks from %.3f to %.3f ns (new nets estimated)" $::delay_cells $earliest $latest]
+puts [format "eco: %d delay cells, FCLK sinks from %.3f to %.3f ns (new nets without wire)" $::delay_cells $earliest $latest]
 
-# Nets that the resizer changes lose their extracted parasitics. Without an estimate behind
+# Nets that the resizer changes lose their extracted parasitics. With no estimate behind
 # them they fell back to wire-load models (EST-0027), which read a detour of 632 fF round the
-# SRAM block as no wire at all: run E2 saw -0.28 ns where sign-off read -3.53. Global-route
-# parasitics cannot serve here: the guides kept in the database do not reach every pin
-# (RSZ-0074 on the first buffered net). Placement estimates stand behind the extracted values.
+# SRAM block as no wire at all: run E2 saw -0.28 ns where sign-off read -3.53. Placement
+# estimates now stand behind the extracted values, which are read again. The balancing above
+# runs before: insert_buffer stops on that mixed state (EST-0104). Global-route parasitics
+# cannot serve: the guides kept in the database do not reach every pin, and the resizer
+# stopped on the first buffered net (RSZ-0074).
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE).spef
@@ -143,7 +237,7 @@ set round 0
 while {[set violations [check_antennas]] > 0 && $round < 3} {
   incr round
   puts "eco: antenna round $round, $violations nets over the ratio"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
   detailed_route -droute_end_iter 20 -output_drc $::env(REPORTS_DIR_ABS)/eco_${mode}_antenna_drc.rpt -verbose 1
 }
 

@@ -123,7 +123,8 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/gplace.odb $(STAMPS)/place.sha $(SRAM_LIBS)
 	echo "stage: place done in $$(( $$(date +%s) - start )) s"
 place: $(FLOW_DIR)/place.odb
 
-# Clock tree, then repair in functional, shift and capture mode at the slow and fast corners.
+# Clock tree, then repair in functional, shift and capture mode at the slow and fast corners,
+# the test modes one corner at a time (flow/cts_repair.tcl).
 # Capture mode times the status inputs into the SCK-domain synchronizer, clocked from group 3
 # in the test modes: unrepaired, its hold missed by 0.417 ns (run S2).
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(STAMPS)/cts.sha $(SRAM_LIBS)
@@ -132,11 +133,13 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(STAMPS)/cts.sha $(SRAM_LIBS)
 	$(OPENROAD) -log $(LOGS)/cts_tree.log flow/cts.tcl > /dev/null || { tail -20 $(LOGS)/cts_tree.log; exit 1; }; \
 	MODE=func INPUT_STAGE=cts_tree OUTPUT_STAGE=cts_func $(OPENROAD) -log $(LOGS)/cts_func.log flow/cts_repair.tcl > /dev/null \
 	  || { tail -20 $(LOGS)/cts_func.log; exit 1; }; \
-	MODE=shift INPUT_STAGE=cts_func OUTPUT_STAGE=cts_shift $(OPENROAD) -log $(LOGS)/cts_shift.log flow/cts_repair.tcl > /dev/null \
-	  || { tail -20 $(LOGS)/cts_shift.log; exit 1; }; \
-	MODE=capture INPUT_STAGE=cts_shift OUTPUT_STAGE=cts_capture $(OPENROAD) -log $(LOGS)/cts_capture.log flow/cts_repair.tcl > /dev/null \
-	  || { tail -20 $(LOGS)/cts_capture.log; exit 1; }; \
-	INPUT_STAGE=cts_capture OUTPUT_STAGE=cts $(OPENROAD) -log $(LOGS)/cts.log flow/detail_place.tcl > /dev/null \
+	stage=cts_func; \
+	for step in shift:slow shift:fast capture:slow capture:fast; do \
+	  MODE=$${step%:*} CORNER=$${step#*:} INPUT_STAGE=$$stage OUTPUT_STAGE=cts_$${step/:/_} $(OPENROAD) \
+	    -log $(LOGS)/cts_$${step/:/_}.log flow/cts_repair.tcl > /dev/null || { tail -20 $(LOGS)/cts_$${step/:/_}.log; exit 1; }; \
+	  stage=cts_$${step/:/_}; \
+	done; \
+	INPUT_STAGE=cts_capture_fast OUTPUT_STAGE=cts $(OPENROAD) -log $(LOGS)/cts.log flow/detail_place.tcl > /dev/null \
 	  || { tail -20 $(LOGS)/cts.log; exit 1; }; \
 	echo "stage: cts done in $$(( $$(date +%s) - start )) s"
 cts: $(FLOW_DIR)/cts.odb

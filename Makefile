@@ -37,7 +37,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: ci picture synth units floorplan scan pdn gplace place timing check-floorplan test-check-floorplan ci-place test-ci-checks clean FORCE \
-	cts route eco gds signoff timing-final own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
+	cts route eco gds signoff timing-final handoff own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
 	check-scan-enable check-four-state check-scan-shift check-tm2-spacing check-ir-shift test-fill \
 	check-signal-layers test-signal-layers picture-route
 FORCE:
@@ -188,18 +188,39 @@ $(REPORTS)/timing_summary.txt: $(FLOW_DIR)/place.odb $(STAMPS)/timing.sha $(SRAM
 
 timing: $(REPORTS)/timing_summary.txt
 
-# slow-corner timing of the final database in every mode, on its own extraction: the flow's
-# view after the ECO, ahead of sign-off's
-timing-final: $(FLOW_DIR)/final.odb $(SRAM_LIBS)
-	@mkdir -p $(REPORTS) $(LOGS)
+# parasitics of the final database
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(LOGS)
 	INPUT_STAGE=final $(OPENROAD) -log $(LOGS)/extract_final.log flow/extract.tcl > /dev/null \
 	  || { tail -20 $(LOGS)/extract_final.log; exit 1; }
+
+# slow-corner timing of the final database in every mode, on its own extraction: the flow's
+# view after the ECO, ahead of sign-off's
+timing-final: $(FLOW_DIR)/final.spef $(SRAM_LIBS)
+	@mkdir -p $(REPORTS) $(LOGS)
 	for mode in func shift capture; do \
 	  MODE=$$mode DATABASE=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef $(OPENROAD) -log $(LOGS)/timing_final_$$mode.log \
 	    flow/timing.tcl > /dev/null || { tail -20 $(LOGS)/timing_final_$$mode.log; exit 1; }; \
 	done
 	cat $(REPORTS)/timing_final_func.summary $(REPORTS)/timing_final_shift.summary $(REPORTS)/timing_final_capture.summary \
 	  | tee $(REPORTS)/timing_final_summary.txt
+
+# hand-off views for chip integration: GDS, abstract LEF, Liberty at the slow, typical and
+# fast corners, netlist, SPEF and the SDC of every mode, in build/handoff
+HANDOFF := $(BUILD)/handoff
+handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef $(SRAM_LIBS)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	for corner in slow typical fast; do \
+	  VIEW=liberty CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF)) $(OPENROAD) -log $(LOGS)/handoff_$$corner.log \
+	    flow/handoff.tcl > /dev/null || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift capture; do \
+	  VIEW=sdc MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) $(OPENROAD) -log $(LOGS)/handoff_$$mode.log \
+	    flow/handoff.tcl > /dev/null || { tail -20 $(LOGS)/handoff_$$mode.log; exit 1; }; \
+	done
+	VIEW=layout HANDOFF_DIR=$(abspath $(HANDOFF)) $(OPENROAD) -log $(LOGS)/handoff_layout.log flow/handoff.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/handoff_layout.log; exit 1; }
+	ls -l $(HANDOFF)
 
 # floorplan, pad ring and scan check of the placed database
 check-floorplan: $(FLOW_DIR)/place.odb

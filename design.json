@@ -62,7 +62,8 @@
    "+test=long",
    "+test=resets",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=test_modes"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1263,6 +1263,215 @@ package botley_cases_pkg;
       end
     endtask
 
+    // ---------------------------------------------------------------------------------------------
+    // Test modes
+
+    // one vector held for a whole rotation, so that exactly one capture pulse samples it
+    function void push_rotation(input bit valid, input bit trig, input bit [31:0] data, input int tag);
+      for (int k = 0; k < 4; k++) push(valid, trig, data, k == 0 ? tag : 0);
+    endfunction
+
+    // the capture pulse within the rotation that holds a tagged vector, and its address on the bus
+    function int pulse_of(input int tag);
+      for (int e = tag_edge[tag]; e < tag_edge[tag] + 4; e++) begin
+        if (rotation_edge(e) == 1) return e;
+      end
+      return NEVER;
+    endfunction
+
+    task wait_rotation_edge(input int which);
+      @(fclk_rose);
+      while (rotation_edge(edge_no) != which) @(fclk_rose);
+    endtask
+
+    task expect_change(input string what, input int pin, input bit level, input int from, input int expected);
+      int seen = output_change(pin, level, from);
+      checks++;
+      if (seen != expected)
+        fail($sformatf("%s at FCLK edge %0d, expected edge %0d", what, seen == NEVER ? -1 : seen, expected));
+    endtask
+
+    task run_test_modes();
+      bit [127:0] saved_words [WORDS];
+      bit saved_known [WORDS];
+      bit [23:0] first_address;
+      int start;
+      int trigger_pulse;
+      int crossing_pulse;
+      int mode_edge;
+      int compared = 0;
+      bit read_done;
+
+      // a functional capture whose words the test-mode capture must leave alone
+      stream_capture("test modes: functional capture before test mode", CTRL_TRIG_EN, 8, 24, 0, 60, DENSITY_FEW, 80,
+                     30);
+      saved_words = model.image.words;
+      saved_known = model.image.known;
+
+      // armed in functional mode, because the SPI target is held by RST_N in test mode
+      begin_case("test modes: capture mode, one vector per rotation, limit freeze");
+      set_limit(5, 3);
+      reg_write(ADDR_IRQ_ENABLE, IRQ_TRIGGER);
+      clear_irq();
+      reg_write(ADDR_CTRL, CTRL_ARM | CTRL_TRIG_EN | CTRL_LIMIT_EN);
+      start = edge_no;
+      while (!pins_last[PIN_ARMED]) begin
+        @(fclk_rose);
+        if (edge_no - start > 100) begin
+          fail("ARMED did not rise after arming");
+          return;
+        end
+      end
+      wait_edges(8);
+      outputs_live = 0;
+      fork
+        watch_test_outputs();
+      join_none
+      @(fclk_rose);
+      #(2.0);
+      TEST_MODE = 1;
+      -> pins_changed;
+      mode_edge = edge_no;
+      schedule_from(mode_edge + 1, SCHEDULE_ANY);
+      watch_outputs = 1;
+      wait_edges(8);
+
+      // the vectors, from an edge that leaves the rotation open
+      first_address = next_addr;
+      push_rotation(1, 0, 32'h20, 31);
+      push_rotation(1, 1, 32'h0, 32);
+      push_rotation(1, 0, 32'h20, 33);
+      push_rotation(1, 0, 32'h20, 34);
+      for (int i = 0; i < 3; i++) push_rotation(1, 0, 32'h21, 0);
+      wait_tag(34);
+      wait_edges(120);
+
+      // the rotation from the first output change, then every change on its common edge
+      if (change_edge.size() == 0) begin
+        fail("no output changed in capture mode");
+        return;
+      end
+      rotation_phase = change_edge[0] % 4;
+      schedule_from(mode_edge + 8, SCHEDULE_CAPTURE);
+      foreach (change_edge[k]) begin
+        checks++;
+        if (change_edge[k] >= mode_edge + 8 && rotation_edge(change_edge[k]) != 1)
+          fail($sformatf("output %0d changed at FCLK edge %0d, off the common edge %0d mod 4", change_pin[k],
+                         change_edge[k], rotation_phase));
+      end
+      trigger_pulse = pulse_of(32);
+      crossing_pulse = pulse_of(34);
+      first_address += pulse_of(31) - tag_edge[31];
+      $display("  capture pulses on FCLK edges %0d mod 4, trigger sampled at edge %0d, limit crossing at edge %0d",
+               rotation_phase, trigger_pulse, crossing_pulse);
+
+      // the functional latencies, counted in capture pulses
+      expect_change("TRIGGERED rose", PIN_TRIGGERED, 1, mode_edge, trigger_pulse + 3 * 4);
+      expect_change("IRQ rose on the trigger", PIN_IRQ, 1, mode_edge, trigger_pulse + 4 * 4);
+      expect_change("FREEZE rose", PIN_FREEZE, 1, mode_edge, crossing_pulse + 4 * 4);
+      expect_change("ARMED fell", PIN_ARMED, 0, mode_edge, crossing_pulse + 4 * 4);
+
+      // The capture is read back in functional mode. The SRAMs were disabled, so the memory still holds the
+      // functional capture's words.
+      begin_case("test modes: the capture-mode capture read in functional mode");
+      watch_outputs = 0;
+      @(fclk_rose);
+      #(2.0);
+      TEST_MODE = 0;
+      -> pins_changed;
+      schedule_from(edge_no + 1, SCHEDULE_FUNC);
+      wait_edges(8);
+      outputs_live = 1;
+      spi_start_at = last_cs_rise + 80.0;
+      reg_read_burst(ADDR_STATUS, 7);
+      expect_value("STATUS after the capture-mode capture", 32'h000A_001E, spi_rdata[0]);
+      expect_value("IRQ_STATUS after the capture-mode capture", IRQ_FREEZE | IRQ_TRIGGER | IRQ_DRAINED, spi_rdata[1]);
+      expect_value("TRIG_PTR after the capture-mode capture", 32'h8000_0010, spi_rdata[5]);
+      expect_value("RING_POS after the capture-mode capture", 1, spi_rdata[6]);
+      reg_read_burst(channel_reg(5, 0), 3);
+      expect_value("COUNT[5] after the capture-mode capture", 3, spi_rdata[0]);
+      expect_value("FIRST_ADDR[5][0] after the capture-mode capture", 32'h8000_0000 | first_address, spi_rdata[2]);
+      for (int w = 0; w < 32; w++) begin
+        bit [127:0] word;
+        if (!saved_known[w]) continue;
+        reg_read_burst(ADDR_MEM + 4 * w, 4);
+        word = {spi_rdata[3], spi_rdata[2], spi_rdata[1], spi_rdata[0]};
+        compared++;
+        checks++;
+        if (word != saved_words[w])
+          fail($sformatf("memory word %0d changed in test mode: %s, before %s", w, hex128(word),
+                         hex128(saved_words[w])));
+      end
+      $display("  %0d memory words as before test mode", compared);
+      if (compared < 10 || !saved_known[0] || !saved_known[8] || !saved_known[9])
+        fail("bench error: the words that the capture-mode capture addressed were not known");
+
+      // RST_N starts the SPI target on chain 3's clock
+      begin_case("test modes: RST_N and SPI in capture mode");
+      outputs_live = 0;
+      @(fclk_rose);
+      #(2.0);
+      TEST_MODE = 1;
+      -> pins_changed;
+      schedule_from(edge_no + 1, SCHEDULE_ANY);
+      wait_edges(8);
+      watch_outputs = 1;
+      test_spi(8'h03, 16'hFFFF, 2, 1);
+      $display("  status byte %02h, words %08h %08h", spi_status, spi_rdata[0], spi_rdata[1]);
+
+      // One transaction runs from capture through shift and back. Only the timing of SPI_MISO is judged,
+      // because in the netlist chain 3 shifts the SPI target's flip-flops.
+      begin_case("test modes: SCAN_EN rising and falling, with a rest after each change");
+      read_done = 0;
+      fork
+        begin
+          test_spi(8'h03, 16'hFFFF, 8, 0);
+          read_done = 1;
+        end
+      join_none
+      push_idle(1400);
+      @(fclk_rose);
+      while (RST_N !== 1'b0) @(fclk_rose);
+      while (RST_N !== 1'b1 || rotation_phase < 0) @(fclk_rose);
+      wait_rotation_edge(1);
+      #(2.0);
+      SCAN_EN = 1;
+      -> pins_changed;
+      mode_edge = edge_no;
+      schedule_from(mode_edge + 4, SCHEDULE_REST);
+      schedule_from(mode_edge + 8, SCHEDULE_SHIFT);
+      wait_edges(400);
+      wait_rotation_edge(1);
+      #(2.0);
+      SCAN_EN = 0;
+      -> pins_changed;
+      schedule_from(edge_no + 4, SCHEDULE_REST);
+      schedule_from(edge_no + 8, SCHEDULE_CAPTURE);
+      checks++;
+      if (changes_between(PIN_MISO, mode_edge + 8, edge_no) == 0)
+        fail("SPI_MISO did not change in shift mode, so the shift edges were not seen");
+      $display("  shift mode from edge %0d to %0d, %0d SPI_MISO changes", mode_edge + 8, edge_no + 3,
+               changes_between(PIN_MISO, mode_edge + 8, edge_no));
+      while (!read_done) @(fclk_rose);
+      wait_bus_drained();
+      watch_outputs = 0;
+
+      // back to functional mode; the shift left the flip-flops unknown in the netlist
+      begin_case("test modes: functional mode after test mode");
+      @(fclk_rose);
+      #(2.0);
+      TEST_MODE = 0;
+      -> pins_changed;
+      schedule_from(edge_no + 1, SCHEDULE_FUNC);
+      reset_pulse(4);
+      spi_start_at = earliest_access();
+      reg_read_burst(ADDR_ID, 4);
+      expect_value("ID after test mode", 32'h424C_5910 | entries, spi_rdata[0]);
+      expect_value("STATUS after test mode", 32'h8, spi_rdata[2]);
+      outputs_live = 1;
+      stream_capture("test modes: functional capture after test mode", CTRL_TRIG_EN, 8, 24, 0, 60, DENSITY_FEW, 80, 30);
+    endtask
+
     task main();
       bit [31:0] value;
 
@@ -1294,6 +1503,7 @@ package botley_cases_pkg;
         "long": run_long();
         "resets": run_resets();
         "random": run_random();
+        "test_modes": run_test_modes();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

@@ -107,6 +107,22 @@ package botley_host_pkg;
     int channel_rotation = 0;
     bit must_read [CHANNELS];
 
+    // test modes: the group clock schedule by FCLK edge, and the outputs as they change
+    localparam int SCHEDULE_ANY = 0;
+    localparam int SCHEDULE_FUNC = 1;
+    localparam int SCHEDULE_CAPTURE = 2;
+    localparam int SCHEDULE_SHIFT = 3;
+    localparam int SCHEDULE_REST = 4;
+    localparam int PIN_MISO = 4;
+    int schedule_edge [$];
+    int schedule_kind [$];
+    int rotation_phase = -1;
+    bit watch_outputs = 0;
+    bit [4:0] watched = 0;
+    int change_pin [$];
+    int change_edge [$];
+    bit change_value [$];
+
     // candidate lists, flattened
     int cand_values [$];
     int cand_start [$];
@@ -806,6 +822,194 @@ package botley_host_pkg;
       int rise = first_pin_edge(PIN_FREEZE, 1, crossing, crossing + 64);
       return rise == NEVER ? 999 : rise - crossing;
     endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // Test modes
+
+    function string schedule_name(input int kind);
+      case (kind)
+        SCHEDULE_FUNC: return "functional";
+        SCHEDULE_CAPTURE: return "capture";
+        SCHEDULE_SHIFT: return "shift";
+        SCHEDULE_REST: return "rest";
+        default: return "unchecked";
+      endcase
+    endfunction
+
+    function void schedule_from(input int first_edge, input int kind);
+      while (schedule_edge.size() > 0 && schedule_edge[$] >= first_edge) begin
+        void'(schedule_edge.pop_back());
+        void'(schedule_kind.pop_back());
+      end
+      schedule_edge.push_back(first_edge);
+      schedule_kind.push_back(kind);
+    endfunction
+
+    function int schedule_at(input int e);
+      for (int i = schedule_edge.size() - 1; i >= 0; i--) begin
+        if (schedule_edge[i] <= e) return schedule_kind[i];
+      end
+      return SCHEDULE_FUNC;
+    endfunction
+
+    // 1 to 4 within the rotation
+    function int rotation_edge(input int e);
+      return ((e - rotation_phase) % 4 + 4) % 4 + 1;
+    endfunction
+
+    function bit group_pulse(input int group, input int e);
+      case (schedule_at(e))
+        SCHEDULE_CAPTURE: return rotation_edge(e) == 1;
+        SCHEDULE_SHIFT: return rotation_edge(e) == group + 1;
+        SCHEDULE_REST: return 0;
+        default: return 1;
+      endcase
+    endfunction
+
+    function int next_pulse(input int group, input int after);
+      int e = after + 1;
+      while (!group_pulse(group, e)) e++;
+      return e;
+    endfunction
+
+    // The scan output multiplexers switch at the first edge of a rest.
+    function bit rest_starts(input int e);
+      return schedule_at(e) == SCHEDULE_REST && schedule_at(e - 1) != SCHEDULE_REST;
+    endfunction
+
+    function bit [4:0] outputs_now();
+      return {out_miso === 1'b1, out_triggered === 1'b1, out_armed === 1'b1, out_irq === 1'b1, out_freeze === 1'b1};
+    endfunction
+
+    // first edge at or after from at which the output changed to level
+    function int output_change(input int pin, input bit level, input int from);
+      foreach (change_edge[k]) begin
+        if (change_pin[k] == pin && change_edge[k] >= from && change_value[k] == level) return change_edge[k];
+      end
+      return NEVER;
+    endfunction
+
+    function int changes_between(input int pin, input int from, input int upto);
+      int n = 0;
+      foreach (change_edge[k]) begin
+        if (change_pin[k] == pin && change_edge[k] >= from && change_edge[k] <= upto) n++;
+      end
+      return n;
+    endfunction
+
+    // Each output may change only at an edge that clocks its group: SPI_MISO with chain 3, the other four
+    // with their own chain in shift and with the common edge in capture. Outputs are read 4 ns after the
+    // edge, after the bench has driven its inputs.
+    task watch_test_outputs();
+      string names [5] = '{"FREEZE", "IRQ", "ARMED", "TRIGGERED", "SPI_MISO"};
+      bit [4:0] now;
+      watched = outputs_now();
+      forever begin
+        @(fclk_rose);
+        #(4.0);
+        now = outputs_now();
+        if (watch_outputs) begin
+          int kind = schedule_at(edge_no);
+          for (int pin = 0; pin < 5; pin++) begin
+            bit allowed;
+            if (now[pin] != watched[pin]) begin
+              change_pin.push_back(pin);
+              change_edge.push_back(edge_no);
+              change_value.push_back(now[pin]);
+              if (kind != SCHEDULE_ANY && kind != SCHEDULE_FUNC) begin
+                if (pin == PIN_MISO) allowed = group_pulse(3, edge_no);
+                else allowed = group_pulse(pin, edge_no) || rest_starts(edge_no);
+                checks++;
+                if (!allowed)
+                  fail($sformatf("%s changed to %0b at FCLK edge %0d, edge %0d of a %s rotation", names[pin],
+                                 now[pin], edge_no, rotation_edge(edge_no), schedule_name(kind)));
+              end
+            end
+          end
+        end
+        watched = now;
+      end
+    endtask
+
+    function bit [7:0] status_from_pins();
+      return {2'b01, 1'b1, pins_last[PIN_ARMED], pins_last[PIN_TRIGGERED], pins_last[PIN_FREEZE], !pins_last[PIN_ARMED],
+              pins_last[PIN_IRQ]};
+    endfunction
+
+    // One SPI transaction clocked by chain 3's pulses, with SCK held low. In test mode the SPI target is
+    // cleared by RST_N and not by SPI_CS_N, so the transaction starts with an RST_N pulse. Where the group
+    // pulses resume after RST_N is not known, so MOSI stays at the opcode's leading zeros until SPI_MISO
+    // rises for status bit 6, whose edge gives the capture rotation. From then on bit k is driven 3 ns after
+    // the pulse of bit k - 1, and SPI_MISO is read 3 ns after the pulse of bit k, once its register has
+    // loaded the top bit. With check, the zeros during the address and dummy bits are judged.
+    task test_spi(input bit [7:0] opcode, input bit [15:0] address, input int words, input bit check);
+      bit is_read = opcode == 8'h03;
+      int bits = 24 + (is_read ? 8 : 0) + 32 * words;
+      int pulse;
+      int released;
+      bit [31:0] word_in = 0;
+      logic miso;
+      bit watching;
+
+      spi_rdata.delete();
+      spi_status = 0;
+      @(fclk_rose);
+      #(2.0);
+      SPI_CS_N = 0;
+      SPI_MOSI = 0;
+      watching = watch_outputs;
+      watch_outputs = 0;
+      reset_asserted();
+      #(1.0);
+      checks++;
+      if ({out_triggered, out_armed, out_irq, out_freeze, out_miso} !== 5'b00000)
+        fail($sformatf("outputs {TRIGGERED, ARMED, IRQ, FREEZE, SPI_MISO} %b 1 ns after RST_N fell in test mode",
+                       {out_triggered, out_armed, out_irq, out_freeze, out_miso}));
+      #(4 * period - 1.0);
+      reset_released();
+      released = edge_no + 1;
+      rotation_phase = -1;
+      schedule_from(released, SCHEDULE_ANY);
+      watch_outputs = watching;
+
+      // status bit 7 is 0 and bit 6 is 1
+      do begin
+        @(fclk_rose);
+        #(3.0);
+        if (edge_no - released > 64) begin
+          fail("SPI_MISO did not rise for status bit 6 after RST_N in test mode");
+          return;
+        end
+      end while (out_miso !== 1'b1);
+      pulse = edge_no;
+      rotation_phase = pulse % 4;
+      schedule_from(released, SCHEDULE_CAPTURE);
+      spi_status[7:6] = 2'b01;
+      $display("  SPI_MISO rose for status bit 6 at FCLK edge %0d, %0d edges after RST_N rose", pulse,
+               pulse - released + 1);
+
+      for (int k = 2; k < bits; k++) begin
+        SPI_MOSI = mosi_bit(opcode, address, k);
+        -> pins_changed;
+        pulse = next_pulse(3, pulse);
+        while (edge_no < pulse) @(fclk_rose);
+        #(3.0);
+        miso = out_miso;
+        if (k < 8) begin
+          spi_status[7 - k] = miso;
+        end else if (is_read && k >= 32) begin
+          word_in = {word_in[30:0], miso};
+          if ((k - 32) % 32 == 31) spi_rdata.push_back(word_in);
+        end else if (check && miso !== 1'b0) begin
+          checks++;
+          fail($sformatf("SPI_MISO is %b at bit %0d of opcode %02h in test mode, expected 0", miso, k, opcode));
+        end
+      end
+      SPI_CS_N = 1;
+      SPI_MOSI = 0;
+      -> pins_changed;
+      last_cs_rise = $realtime;
+    endtask
 
     // plusargs, read before the clock starts
     function void setup();

@@ -1279,6 +1279,15 @@ package botley_cases_pkg;
       return NEVER;
     endfunction
 
+    function string miso_changes(input int from);
+      string text = "";
+      foreach (change_edge[k]) begin
+        if (change_pin[k] == PIN_MISO && change_edge[k] >= from)
+          text = {text, $sformatf(" %0d (%s)", change_edge[k], schedule_name(schedule_at(change_edge[k])))};
+      end
+      return text;
+    endfunction
+
     task wait_rotation_edge(input int which);
       @(fclk_rose);
       while (rotation_edge(edge_no) != which) @(fclk_rose);
@@ -1300,7 +1309,6 @@ package botley_cases_pkg;
       int crossing_pulse;
       int mode_edge;
       int compared = 0;
-      bit read_done;
 
       // a functional capture whose words the test-mode capture must leave alone
       stream_capture("test modes: functional capture before test mode", CTRL_TRIG_EN, 8, 24, 0, 60, DENSITY_FEW, 80,
@@ -1422,37 +1430,13 @@ package botley_cases_pkg;
       // One transaction runs from capture through shift and back. Only the timing of SPI_MISO is judged,
       // because in the netlist chain 3 shifts the SPI target's flip-flops.
       begin_case("test modes: SCAN_EN rising and falling, with a rest after each change");
-      read_done = 0;
-      fork
-        begin
-          test_spi(8'h03, 16'hFFFF, 8, 0);
-          read_done = 1;
-        end
-      join_none
-      push_idle(1400);
-      @(fclk_rose);
-      while (RST_N !== 1'b0) @(fclk_rose);
-      while (RST_N !== 1'b1 || rotation_phase < 0) @(fclk_rose);
-      wait_rotation_edge(1);
-      #(2.0);
-      SCAN_EN = 1;
-      -> pins_changed;
-      mode_edge = edge_no;
-      schedule_from(mode_edge + 4, SCHEDULE_REST);
-      schedule_from(mode_edge + 8, SCHEDULE_SHIFT);
-      wait_edges(400);
-      wait_rotation_edge(1);
-      #(2.0);
-      SCAN_EN = 0;
-      -> pins_changed;
-      schedule_from(edge_no + 4, SCHEDULE_REST);
-      schedule_from(edge_no + 8, SCHEDULE_CAPTURE);
+      push_idle(600);
+      start = edge_no;
+      test_spi(8'h03, 16'hFFFF, 2, 0, 4);
       checks++;
-      if (changes_between(PIN_MISO, mode_edge + 8, edge_no) == 0)
-        fail("SPI_MISO did not change in shift mode, so the shift edges were not seen");
-      $display("  shift mode from edge %0d to %0d, %0d SPI_MISO changes", mode_edge + 8, edge_no + 3,
-               changes_between(PIN_MISO, mode_edge + 8, edge_no));
-      while (!read_done) @(fclk_rose);
+      if (changes_between(PIN_MISO, start, edge_no) < 4)
+        fail("SPI_MISO changed fewer than four times around the SCAN_EN changes");
+      $display("  SPI_MISO changed on FCLK edges %s", miso_changes(start));
       wait_bus_drained();
       watch_outputs = 0;
 

@@ -942,7 +942,8 @@ package botley_host_pkg;
     // rises for status bit 6, whose edge gives the capture rotation. From then on bit k is driven 3 ns after
     // the pulse of bit k - 1, and SPI_MISO is read 3 ns after the pulse of bit k, once its register has
     // loaded the top bit. With check, the zeros during the address and dummy bits are judged.
-    task test_spi(input bit [7:0] opcode, input bit [15:0] address, input int words, input bit check);
+    task test_spi(input bit [7:0] opcode, input bit [15:0] address, input int words, input bit check,
+                  input int shift_bits = 0);
       bit is_read = opcode == 8'h03;
       int bits = 24 + (is_read ? 8 : 0) + 32 * words;
       int pulse;
@@ -988,6 +989,14 @@ package botley_host_pkg;
       $display("  SPI_MISO rose for status bit 6 at FCLK edge %0d, %0d edges after RST_N rose", pulse,
                pulse - released + 1);
 
+      // Shift from status bit 5 on. The rest leaves status bit 5, a 0 after this 1, for chain 3's first shift.
+      if (shift_bits > 0) begin
+        SCAN_EN = 1;
+        -> pins_changed;
+        schedule_from(pulse + 4, SCHEDULE_REST);
+        schedule_from(pulse + 8, SCHEDULE_SHIFT);
+      end
+
       for (int k = 2; k < bits; k++) begin
         SPI_MOSI = mosi_bit(opcode, address, k);
         -> pins_changed;
@@ -1003,6 +1012,18 @@ package botley_host_pkg;
         end else if (check && miso !== 1'b0) begin
           checks++;
           fail($sformatf("SPI_MISO is %b at bit %0d of opcode %02h in test mode, expected 0", miso, k, opcode));
+        end
+
+        // back to capture at the start of the next rotation, so that status bit 1 is the last shift and
+        // status bit 0, a 0 after it, waits for the first capture pulse after the rest
+        if (shift_bits > 0 && k == 1 + shift_bits) begin
+          @(fclk_rose);
+          #(2.0);
+          SCAN_EN = 0;
+          -> pins_changed;
+          schedule_from(edge_no + 4, SCHEDULE_REST);
+          schedule_from(edge_no + 8, SCHEDULE_CAPTURE);
+          pulse = edge_no;
         end
       end
       SPI_CS_N = 1;

@@ -1,9 +1,10 @@
 Testbench runs
 ==============
 
-The self-checking testbench (tb/, model/) has nine runs. Each checks every memory word that a capture wrote, the
-counters and registers over SPI, and the pins at their exact edges, against the reference model. The figures below
-come from ``signoff run signoff/botley.toml --only lock,design,bench`` and ``--only coverage,mutants``.
+The self-checking testbench (tb/, model/) has ten runs. Each checks every memory word that a capture wrote, the
+counters and registers over SPI, and the pins at their exact edges, against the reference model. Run test_modes
+checks the test modes at the pins. The seconds below are from ``signoff run signoff/botley.toml --only
+lock,design,bench -j 2`` on a loaded machine, 28.7 s for all runs together.
 
 .. list-table::
    :header-rows: 1
@@ -12,34 +13,38 @@ come from ``signoff run signoff/botley.toml --only lock,design,bench`` and ``--o
      - Seconds
      - Covers
    * - workload
-     - 0.6
+     - 0.9
      - Full records every cycle, trigger, post region to the full freeze, then a limit freeze
    * - registers
-     - 1.6
+     - 2.7
      - Reset values, SPI protocol, status byte (R4), SPI_CS_N rising with the last edge at 20 FCLK phases (R6),
        IRQ, clamping
    * - records
-     - 2.8
+     - 4.4
      - Fail densities, record kinds and packing, trigger placements (R1), trigger on a passing vector (S6)
    * - ring
-     - 1.6
+     - 2.3
      - Wrap, RING_POS and WRAPPED with an earlier capture's words (S1), PRE_DEPTH 1 and 4090, PRE_DEPTH-only change
        (S5), arming before DRAINED (S2)
    * - freeze
-     - 5.9
+     - 8.6
      - Each cause and causes in one cycle, STOP during traffic, writes during capture, minimum post region (R8),
        reads around the drain (S2)
    * - long
-     - 1.5
+     - 2.3
      - Single-channel fails over 67,000 cycles decoded from memory alone (R2), a 32-word ring of compact records
        (S4)
    * - resets
-     - 2.0
+     - 2.7
      - Each reset in mid-traffic, minimum lengths alone and together from a random start, RST_N in each cycle of a
        write, a read and the opcode (R7)
    * - random, seeds 1 and 2
-     - 1.5 each
+     - 2.0 and 1.7
      - Random configurations, streams and writes during capture
+   * - test_modes
+     - 1.1
+     - Capture and shift mode: output edges by group, latencies in capture pulses, SRAMs disabled, RST_N, SPI on
+       chain 3's clock, the rest after each SCAN_EN change
 
 Figures: ``bench_throughput_pct`` 100 (2995 of 2995 valid vectors recorded before the memory filled) and
 ``bench_freeze_latency_cycles`` 7 (limit freeze 5, full freeze 7) in zero-delay RTL.
@@ -56,43 +61,135 @@ Faults the bench found
   the TRIGGERED output register. Moving it one edge earlier would put the far register block on the limit loop's
   timing path, so the interface now states the edge as built.
 
-Coverage and mutants
---------------------
+Test modes
+----------
 
-Coverage over all runs is 98.74% of lines and 96.67% of branches. What is left is test-mode logic, count saturation,
-the overrun path that the design never takes, and one allocator branch.
+Run test_modes drives TEST_MODE and SCAN_EN as the interface describes them under Test modes. The RTL has no scan
+chains, so the run judges only what holds both for the RTL and for a netlist with chains: the edges at which the
+outputs change, the functional logic in capture mode, RST_N and the SRAMs.
+
+1. A functional capture with PRE_DEPTH 8 writes ring and post-region words that the model knows.
+2. A capture armed in functional mode continues in capture mode with one vector held for each rotation, the
+   trigger second and the crossing of LIMIT[5] = 3 fourth. Every output must change on the common capture edge,
+   and TRIGGERED, IRQ, FREEZE and ARMED must change 3, 4, 4 and 4 capture pulses after the vector that causes it,
+   which are the functional latencies counted in pulses.
+3. Back in functional mode, STATUS, IRQ_STATUS, TRIG_PTR, RING_POS, COUNT[5] and FIRST_ADDR[5][0] must show that
+   capture, and the memory must still hold the words of step 1, because the SRAMs were disabled.
+4. In capture mode RST_N must clear FREEZE, IRQ, ARMED, TRIGGERED and SPI_MISO within 1 ns. The SPI target, clocked
+   by chain 3, must then shift out status bits 7 and 6 (0 and 1) and zeros during the address and dummy bits.
+5. A second such transaction raises SCAN_EN after status bit 6 and lowers it after four shifts of chain 3. SPI_MISO
+   may change only on chain 3's edges: the common edge in capture, the fourth edge of a rotation in shift, and never
+   in the rotation of rest after each change. Status bits 5 and 0 differ from the bits before them and fall on the
+   first pulse after each rest, so a missing rest moves their change into it.
+6. After RST_N in functional mode, a functional capture must match the model.
+
+Each check was seen to fail once on a broken copy of the RTL, with the bench built by Verilator as the bench check
+builds it and run with ``+test=test_modes``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant draw
+   * - Break
+     - First failing line
+   * - No rest after a SCAN_EN change (tests/cases/scan_enable/no_rest.patch)
+     - SPI_MISO changed to 0 at FCLK edge 62850, edge 4 of a rest rotation
+   * - Stagger gates never in shift (``shift_mode`` taken as 0 in the gate enables)
+     - SPI_MISO changed to 0 at FCLK edge 62851, edge 1 of a shift rotation
+   * - Capture mode gates group g on its shift edge instead of the common edge
+     - output 3 changed at FCLK edge 35940, off the common edge 2 mod 4
+   * - SRAM bank enables left on in test mode
+     - memory word 0 changed in test mode: c0000000_00000020_80000f00_0000000e, before
+       7215b400_0014001a_610ec000_00130019
+   * - SCK multiplexer's test input tied to 0
+     - SPI_MISO did not rise for status bit 6 after RST_N in test mode
+   * - SPI_MISO tied to 1 in test mode
+     - output 3 changed at FCLK edge 35943, off the common edge 1 mod 4
+   * - RST_N ignored in test mode
+     - outputs {TRIGGERED, ARMED, IRQ, FREEZE, SPI_MISO} 10110 1 ns after RST_N fell in test mode
+   * - Reset synchronizer not bypassed in test mode
+     - none, the run passes
+
+The last break delays the release by two FCLK edges, which no output shows, because the interface gives no
+latency from RST_N rising to the first group pulse in test mode. The interface also leaves open the following,
+which the run therefore takes from what it sees or leaves unjudged:
+
+- Which edge of a rotation carries the common capture edge, and where the rotation stands after RST_N or a change
+  of TEST_MODE. The run takes the rotation from the first output change (after RST_N the pulses resumed 9 edges
+  after RST_N rose).
+- Whether SPI_CS_N still clears the SPI target in test mode. "Asynchronous resets come straight from RST_N" reads
+  as no, and a transaction framed by SPI_CS_N alone returned status byte C0 instead of 6E, so each test-mode
+  transaction starts with RST_N.
+- The status byte's READY and the data of a read in test mode. After RST_N the status byte read 42 (not READY), so
+  no test-mode transaction reaches a register.
+- What FREEZE, IRQ, ARMED and TRIGGERED show in shift mode before scan insertion.
+- Whether the registers keep their values across a change of TEST_MODE with SCAN_EN low. Steps 2 and 3 rely on it.
+
+Coverage and mutants
+--------------------
+
+The figures below come from ``signoff run signoff/botley.toml --only coverage,mutants -j 2``, with ``--seed 2`` or
+``--seed 3`` for the other draws, before and after run test_modes was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Lines
+     - Branches
      - All modules
      - Control logic
      - Survivors
-   * - default seed, before the new cases
+   * - default seed, before
+     - 98.77%
+     - 96.45%
      - 27 of 30
      - 19 of 20
-     - 3, 8, 29, 107
+     - 3, 8, 9, 107
    * - default seed, after
-     - 28 of 30
+     - 99.69%
+     - 98.58%
+     - 27 of 30
      - 19 of 20
-     - 3, 8, 107
+     - 3, 8, 9, 107
+   * - seed 2, before
+     - 98.77%
+     - 96.45%
+     - 28 of 30
+     - 17 of 20
+     - 7, 14, 92, 99, 104
    * - seed 2, after
-     - 28 of 30
-     - 16 of 20
-     - 6, 14, 92, 98, 103, 109
-   * - seed 3, after
-     - 25 of 30 (under the 85% bar)
+     - 99.69%
+     - 98.58%
+     - 30 of 30
+     - 17 of 20
+     - 92, 99, 104
+   * - seed 3, before
+     - 98.77%
+     - 96.45%
+     - 24 of 30 (under the bar of 26)
      - 19 of 20
-     - 2, 6, 10, 12, 28, 92
+     - 2, 6, 10, 12, 26, 29, 92
+   * - seed 3, after
+     - 99.69%
+     - 98.58%
+     - 27 of 30
+     - 19 of 20
+     - 6, 10, 29, 92
 
-Survivor 29 (a constant in the encoder's octet index) is caught by the new case for four failing channels in one
-octet. Survivors 3, 8 and 107 of the default draw were each run against a mutated copy of the RTL and changed no
-output: ``request_data[20]`` changes only after the SCK side has seen the acknowledge, the inverted clock of one
-entry gate loads the same stable data half a cycle early behind its valid bit, and ``read_bank`` reloads the same
-bank on every idle cycle. Most survivors of seeds 2 and 3 act only in test mode, which no bench run enters, and two
-move DRAINED one or two edges earlier inside the interface's allowance of 8. Seed 3 therefore misses the mutant bar.
-A test-mode run of the bench would answer the test-mode survivors and has not been written.
+Run test_modes catches every test-mode survivor of seeds 2 and 3: the rest after a SCAN_EN change (seed 2, 7),
+the SCK multiplexer's test input (seed 2, 14, and seed 3, 12), the stagger gates in shift (seed 3, 2) and SPI_MISO
+in test mode (seed 3, 26). The lines still not covered are count saturation, the overrun path, an allocator branch
+and one branch of the register file.
+
+Survivors 3, 8 and 107 of the default draw were each run against a mutated copy of the RTL and changed no output:
+``request_data[20]`` changes only after the SCK side has seen the acknowledge, the inverted clock of one entry gate
+loads the same stable data half a cycle early behind its valid bit, and ``read_bank`` reloads the same bank on every
+idle cycle. Survivor 9 leaves the delayed scan enable without reset. It differs only when RST_N falls in shift mode,
+for one FCLK edge, which the interface does not describe. Survivors 6 and 29 of seed 3 move DRAINED one or two
+edges earlier, inside the interface's allowance of 8. Survivor 10 of seed 3 leaves the mask stage's fail vector
+without reset. Its valid bit is reset, and no run shows a difference. Survivor 92 of seed 3 and
+104 of seed 2 act on writes blocked at POST_LIMIT, which the design never makes. Survivors 92 and 99 of seed 2 act in
+the FCLK side's read data and the SPI fetch, outside the test modes, and have no test yet.
 
 Four-state simulation
 ---------------------

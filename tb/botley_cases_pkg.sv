@@ -1288,11 +1288,6 @@ package botley_cases_pkg;
       return text;
     endfunction
 
-    task wait_rotation_edge(input int which);
-      @(fclk_rose);
-      while (rotation_edge(edge_no) != which) @(fclk_rose);
-    endtask
-
     task expect_change(input string what, input int pin, input bit level, input int from, input int expected);
       int seen = output_change(pin, level, from);
       checks++;
@@ -1316,7 +1311,8 @@ package botley_cases_pkg;
       saved_words = model.image.words;
       saved_known = model.image.known;
 
-      // armed in functional mode, because the SPI target is held by RST_N in test mode
+      // Arm in functional mode. A test-mode SPI transaction starts with RST_N and reads not READY, so it
+      // cannot arm.
       begin_case("test modes: capture mode, one vector per rotation, limit freeze");
       set_limit(5, 3);
       reg_write(ADDR_IRQ_ENABLE, IRQ_TRIGGER);
@@ -1344,7 +1340,7 @@ package botley_cases_pkg;
       watch_outputs = 1;
       wait_edges(8);
 
-      // the vectors, from an edge that leaves the rotation open
+      // one vector per rotation
       first_address = next_addr;
       push_rotation(1, 0, 32'h20, 31);
       push_rotation(1, 1, 32'h0, 32);

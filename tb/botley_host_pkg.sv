@@ -931,11 +931,6 @@ package botley_host_pkg;
       end
     endtask
 
-    function bit [7:0] status_from_pins();
-      return {2'b01, 1'b1, pins_last[PIN_ARMED], pins_last[PIN_TRIGGERED], pins_last[PIN_FREEZE], !pins_last[PIN_ARMED],
-              pins_last[PIN_IRQ]};
-    endfunction
-
     // One SPI transaction clocked by chain 3's pulses, with SCK held low. In test mode the SPI target is
     // cleared by RST_N and not by SPI_CS_N, so the transaction starts with an RST_N pulse. Where the group
     // pulses resume after RST_N is not known, so MOSI stays at the opcode's leading zeros until SPI_MISO

@@ -41,9 +41,9 @@ simulation.
 | Shift simulation of every chain | all four chains pass on the final netlist (flush, random, rest, capture, 0 errors) | E1 |
 | No control output unknown after reset (four-state) | passes on the RTL, the synthesized netlist and the final netlist | E1 |
 
-Closed: specification and review table, reference model, RTL, self-checking testbench (nine runs, coverage 98.7%
-of lines and 96.7% of branches, mutants pass on the default draw), constraints for the three modes, cell count and
-FIRST_FAIL_ENTRIES, RTL freeze (outline below), the flow from synthesis to GDS with seal ring and density fill and a
+Closed: specification and review table, reference model, RTL, self-checking testbench (ten runs, coverage 99.7%
+of lines and 98.6% of branches, mutants pass on the default draw and with seeds 2 and 3), constraints for the three
+modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze (outline below), the flow from synthesis to GDS with seal ring and density fill and a
 timing ECO, the clock tree's insertion delay at every corner, scan shift simulation, four-state simulation,
 TopMetal2 spacing, shift-load IR drop and hold buffer area on the routed die, CI. The constraints set no clock
 transition (set_max_transition -clock_path), so no own clock-slew script is needed; sign-off's clocks check judges
@@ -66,8 +66,6 @@ Open, each with its row in signoff/pending and its record in runs/:
 - DRC markers of the pad straps and of Metal2 coverage: fixed in the flow, to be confirmed by the next full run.
 - sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2 (a 'tool:' row; the
   own check `make check-signal-layers` stands in and passes).
-- The mutant draw with seed 3 catches 25 of 30, under the bar, mostly with test-mode mutants that no bench run
-  reaches (runs/bench.rst).
 
 ## RTL freeze
 

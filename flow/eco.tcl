@@ -111,21 +111,6 @@ if {![grt::have_routes]} {
   error "eco: the routed database has no global routes"
 }
 
-# Find the gates over the antenna ratio on the route stage's wires
-check_antennas -report_file $::env(REPORTS_DIR_ABS)/eco_${mode}_antenna_routed.rpt
-set antenna_pins {}
-set pin ""
-set report [open $::env(REPORTS_DIR_ABS)/eco_${mode}_antenna_routed.rpt]
-while {[gets $report line] >= 0} {
-  if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-    set pin $name
-  } elseif {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $antenna_pins $pin] < 0} {
-    lappend antenna_pins $pin
-  }
-}
-close $report
-puts "eco: [llength $antenna_pins] gate pins over the antenna ratio"
-
 # Note where every cell stands, so that the nets of new and moved cells can be found
 remove_fillers
 set before [dict create]
@@ -205,32 +190,6 @@ repair_design
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 repair_timing -setup -repair_tns 100 -max_passes 5
 
-# Put a diode beside each gate that was over the antenna ratio. One sg13g2_antennanp lifts the
-# cumulative ratio limit from 200 to 3200. Repair after the detailed route instead put in 634
-# diodes and moved 49 cells, and the router had 1887 markers left after 6 passes of 6 to 9
-# minutes (run F1), so the diodes go in with the timing changes and one incremental route
-# serves both.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach pin $antenna_pins {
-  set split [string last / $pin]
-  set inst [[block] findInst [string range $pin 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: antenna report names no instance in $pin"
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: antenna report names no connected pin in $pin"
-  }
-  set diode [odb::dbInst_create [block] $diode_master eco_diode$diodes]
-  lassign [inst_center $inst] x y
-  $diode setLocation [dbu $x] [dbu $y]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect [$iterm getNet]
-  incr diodes
-}
-puts "eco: $diodes antenna diodes"
-
 # Legalize only the new and resized cells: the others are locked around the placement
 set locked {}
 foreach inst [[block] getInsts] {
@@ -275,6 +234,11 @@ detailed_route -droute_end_iter 20 -output_drc $::env(REPORTS_DIR_ABS)/eco_${mod
 # Fill and reconnect the supplies
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+# Report the nets over the antenna ratio. Two repairs were tried on this die and dropped.
+# Repair after the detailed route (repair_antennas, 634 diodes, 49 cells moved) left the router
+# with 1887 markers after 6 passes of 6 to 9 minutes (run F1). A diode beside each of the 366
+# gates over the ratio, put in with the timing changes, took 611 nets through the incremental
+# route, which left 325 markers, 298 of them shorts on Metal4 and Metal5 (run F3).
 check_antennas -report_file $::env(REPORTS_DIR_ABS)/eco_${mode}_antenna.rpt
 
 save_stage $::env(OUTPUT_STAGE)

@@ -199,7 +199,7 @@ $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 timing-final: $(FLOW_DIR)/final.spef $(SRAM_LIBS)
 	@mkdir -p $(REPORTS) $(LOGS)
 	for mode in func shift capture; do \
-	  MODE=$$mode DATABASE=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef $(OPENROAD) -log $(LOGS)/timing_final_$$mode.log \
+	  MODE=$$mode DATABASE=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final_slow.spef $(OPENROAD) -log $(LOGS)/timing_final_$$mode.log \
 	    flow/timing.tcl > /dev/null || { tail -20 $(LOGS)/timing_final_$$mode.log; exit 1; }; \
 	done
 	cat $(REPORTS)/timing_final_func.summary $(REPORTS)/timing_final_shift.summary $(REPORTS)/timing_final_capture.summary \

@@ -97,7 +97,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 
 # timing before the ECO, with the parasitics that flow/extract.tcl wrote
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE).spef
+  read_spef -corner $corner $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE)_$corner.spef
 }
 puts "eco: $mode before"
 report_worst_slack -max
@@ -175,7 +175,7 @@ puts [format "eco: %d delay cells, FCLK sinks from %.3f to %.3f ns (new nets wit
 # stopped on the first buffered net (RSZ-0074).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE).spef
+  read_spef -corner $corner $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE)_$corner.spef
 }
 puts "eco: $mode after balancing"
 report_worst_slack -max

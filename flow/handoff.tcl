@@ -18,7 +18,7 @@ switch $view {
     }
     set ::clock_tree_built 1
     read_sdc $flow_root/constraints/botley_func.sdc
-    read_spef $::env(FLOW_DIR_ABS)/final.spef
+    read_spef $::env(FLOW_DIR_ABS)/[expr {$corner eq "typical" ? "final" : "final_$corner"}].spef
     write_timing_model -library_name botley_$corner $out/botley_$corner.lib
     puts "handoff: botley_$corner.lib"
   }

@@ -118,6 +118,16 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Start the incremental router with the route stage's layer adjustments, ahead of the clock
+# splits, so that it takes their new nets as changed ones. Split before it, two leaf clock
+# nets were left in 3 pieces (sign-off's LVS of run F3). The overflow that the route stage
+# left must not stop it.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
+global_route -start_incremental -allow_congestion
+
 # Split clock nets over the Liberty fanout limit of 8. The tree stage splits only the nets
 # it marks as clock nets, and the buffer that placement repair put after the FCLK pad, on a
 # net of signal type, drove 13 loads in run D2.
@@ -135,14 +145,6 @@ foreach net [[block] getNets] {
   }
 }
 puts "eco: $far_splits buffers split leaf clock nets whose sinks lie over 200 um apart"
-
-# Start the incremental router with the route stage's layer adjustments. The overflow that
-# the route stage left (its own report) must not stop it.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
-global_route -start_incremental -allow_congestion
 
 # Balance the FCLK tree again on the extracted parasitics. The tree stage balanced it on
 # placement estimates, which put the long trunks' wire delay too high, so that after routing

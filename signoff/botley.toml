@@ -32,11 +32,11 @@ from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 sources.VDD = [
   ["TopMetal2", 636.1, 300.75], ["TopMetal2", 2429.1, 300.75], ["TopMetal2", 300.75, 1445.94],
-  ["TopMetal2", 546.1, 2670.25], ["TopMetal2", 2339.1, 2670.25], ["TopMetal2", 2670.25, 2070.1],
+  ["TopMetal2", 546.1, 2670.25], ["TopMetal2", 2339.1, 2670.25], ["TopMetal2", 2670.25, 2072.94],
 ]
 sources.VSS = [
-  ["TopMetal1", 1524.6, 310.0], ["TopMetal1", 310.0, 538.6], ["TopMetal1", 310.0, 2331.6],
-  ["TopMetal1", 1524.6, 2661.0], ["TopMetal1", 2661.0, 1524.6], ["TopMetal1", 2661.0, 2602.14],
+  ["TopMetal1", 1528.44, 310.0], ["TopMetal1", 310.0, 538.6], ["TopMetal1", 310.0, 2337.54],
+  ["TopMetal1", 1528.44, 2661.0], ["TopMetal1", 2661.0, 1521.54], ["TopMetal1", 2661.0, 2602.14],
 ]
 
 # The tester's pin electronics load every output with 10 pF, above the output pads' Liberty

@@ -170,3 +170,30 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - 1 short; 323 antenna nets
      - not recorded
      - pass2.rst
+   * - F1 clean checkout of the D3 flow with the new ECO
+     - ECO (stopped in antenna repair)
+     - own view after ECO repair +0.042 (func)
+     - own view 0
+     - own view after hold repair, 18 buffers
+     - 184
+     - route 1 short; antenna repair did not converge (1,887 markers after 6 passes)
+     - not recorded
+     - pass3.rst
+   * - F2 enable logic with the stagger gates, capture repair with both corners
+     - Detailed route (stopped)
+     - -3.35 at global route
+     - -260.90 at global route
+     - -0.08 at global route; 2442 capture hold buffers from mixed corners
+     - not kept
+     - not run
+     - not recorded
+     - pass3.rst
+   * - F3 test modes repaired one corner at a time, ECO, GDS, sign-off S3
+     - GDS and sign-off
+     - sign-off: -1.903 / -1.613 / met; recovery -1.376 in the test modes
+     - -311.1 (func slow)
+     - -0.206 (slow, every mode, input FB_DATA[18])
+     - 126
+     - DRC clean; 2 shorts, 2 open clock nets; 324 antenna nets
+     - 881,560 (sign-off)
+     - pass3.rst

@@ -8,69 +8,74 @@ once capture stops. The chip has 90 pads and full scan in four stagger groups sh
 
 ![Routed die](runs/pictures/route.png)
 
-The picture is the routed database of run E1 (`make picture-route`, cells and fill only, wires not drawn): the SRAM
+The picture is the final database of run F3 (`make picture-route`, cells and fill only, wires not drawn): the SRAM
 block in the northeast with its two pin channels, the logic in the L to its west and south, and the pad ring.
 
 ## Status
 
-The design is **not signed off**. The whole flow runs from the RTL to a GDS with seal ring and fill, followed by a
-timing ECO on the routed database, and `signoff run` has been made on the result (run S2): 22 of its checks pass,
-and slack, electrical, antenna, clocks, routing, DRC and LVS fail, each with its row in `signoff/pending`.
+The design is **not signed off**. `make signoff` has run from a clean checkout through synthesis, scan, floorplan,
+power grid, placement, clock tree, routing, the timing ECO, GDS with seal ring and fill, `signoff run` and the own
+checks (run F3 with sign-off S3 in runs/pass3.rst). S3's verdict is SIGNOFF FAIL: 20 checks pass, DRC among them,
+and slack, electrical, antenna, routing, parasitics, LVS and the clock tree skew miss, each with its row in
+`signoff/pending`. Its ir check stopped on five supply points of the configuration that the pad strap fix had moved
+off the straps. They were corrected, and `signoff run --only power,ir` on the same database passed.
 
-The figures below come from the layout of commit `cc2f9af` (runs C3, D3, E1 and S2 in runs/pass2.rst) unless a run
-names another. Four flow changes came after it and have not been through a full run yet: the pad strap fix in
-flow/pdn.tcl (no top-metal DRC marker on the grid stage), the windowed density fill in flow/fill.py (no density
-marker on the D2 layout), the FCLK balancing on extracted parasitics in flow/eco.tcl (run E2 on the same route: 0.479 ns
-of skew in func at the slow corner, no GDS yet), and the clock-to-output delay in the four-state netlist
-simulation.
+The figures below come from run F3: the route of commit `f311cde` and the ECO of commit `53cea03`, with the bench of
+commit `7c58093`, unless a run names another. Two flow changes came after it and have not been through a full run:
+the slow and fast corners' parasitics scaled to sign-off's RC corners in the ECO (commit `2b630f2`), and the ECO's
+incremental router started before the clock splits (commit `9c95b1e`).
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | One vector per FCLK cycle at any fail density | 100% of valid vectors recorded (2995 of 2995) | bench run workload |
 | FREEZE at most 8 cycles after the crossing vector | 7 (limit 5, full 7), zero-delay RTL | bench run workload |
-| Setup at the slow corner with OCV, every mode | placed, ideal clocks: +0.916 / +0.915 / +0.980 ns (func / shift / capture). Sign-off of the routed die: func -3.554 ns (277 endpoints, on nets led round the SRAM block), shift and capture -2.062 ns (stagger gate enable), recovery met in func and -0.244 ns in the test modes | P6, S2 |
-| Hold at the slow and fast corners, every mode | met in func and shift at every corner; capture -0.417 ns on 2 endpoints into the SPI status synchronizer | S2 |
-| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | insertion 2.546 / 1.625 / 1.090 ns (slow / typical / fast). Skew in func 0.727 / 0.466 / 0.308 ns; in shift and capture 1.003 / 0.642 / 0.409 ns | E1 |
-| Static IR drop at most 2% at 1.25 times the heavier load | shift load 0.289% VDD, 0.257% VSS at 1.25 times (own script); sign-off's ir check on the workload 0.219% at 33.84 mW | E1, S2 |
-| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um | E1 |
-| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | P6 |
-| Hold buffers under 8% of cell area | 1.09% | E1 |
-| Starting utilization 52% on a square die | 52.52%, die 2971.08 um square, core 2268.00 um | P6 |
+| Setup at the slow corner with OCV, every mode | func -1.903 ns (548 endpoints, TNS -311.1 ns, limit flags into the entry clock gates), shift -1.613 ns, capture met. Recovery met in func, -1.376 ns in the test modes | S3 |
+| Hold at the slow and fast corners, every mode | -0.206 ns at the slow corner in every mode (FB_DATA[18] to its port register, 25 endpoints), -0.024 ns at the fast corner in func (5 endpoints into SRAM data pins) | S3 |
+| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 2.656 / 1.694 / 1.141 ns in func and 2.809 / 1.792 / 1.185 ns in the test modes (slow / typical / fast); SCK 2.055 ns at the slow corner. Skew in func 0.628 / 0.403 / 0.271 ns, in shift and capture 0.781 / 0.501 / 0.315 ns, with the SCK-domain flip-flops among the sinks | F3 |
+| Static IR drop at most 2% at 1.25 times the heavier load | shift load 0.321% VDD and 0.266% VSS at 1.25 times (own script, 3.08 and 2.55 mV at the load); sign-off's ir check on the workload 0.254% (3.043 mV) at 33.92 mW | F3, S3 |
+| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F3 |
+| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F3 |
+| Hold buffers under 8% of cell area | 0.93% (497 delay cells, 8,116 um2) | F3 |
+| Starting utilization 52% on a square die | 52.52%, die 2971.08 um square, core 2268.00 um | F3 |
 | About 31,000 instances | 27,896 without ABC buffers after synthesis (speed script), FIRST_FAIL_ENTRIES = 2 | P6 |
-| Routing on Metal1 to Metal5, DRC and LVS clean | 1 short to VSS left by the route, which LVS also reports; 323 nets over the antenna ratio; DRC: TopVia2 and TopMetal2 markers at the pad straps and 4 Metal2 coverage windows (both fixed since, not yet run); every signal wire on Metal1 to Metal5 (own check) | E1, S2 |
-| Shift simulation of every chain | all four chains pass on the final netlist (flush, random, rest, capture, 0 errors) | E1 |
-| No control output unknown after reset (four-state) | passes on the RTL, the synthesized netlist and the final netlist | E1 |
+| Routing on Metal1 to Metal5, DRC and LVS clean | DRC clean; 2 shorts to VSS and 2 open clock nets, which LVS also reports; 324 nets over the antenna ratio; every signal wire on Metal1 to Metal5 (own check) | S3, F3 |
+| Shift simulation of every chain | all four chains pass on the final netlist (flush, random, rest, capture, 0 errors) | F3 |
+| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F3 |
 
 Closed: specification and review table, reference model, RTL, self-checking testbench (ten runs, coverage 99.7%
 of lines and 98.6% of branches, mutants pass on the default draw and with seeds 2 and 3), constraints for the three
-modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze (outline below), the flow from synthesis to GDS with seal ring and density fill and a
-timing ECO, the clock tree's insertion delay at every corner, scan shift simulation, four-state simulation,
-TopMetal2 spacing, shift-load IR drop and hold buffer area on the routed die, CI. The constraints set no clock
-transition (set_max_transition -clock_path), so no own clock-slew script is needed; sign-off's clocks check judges
-clock slew.
+modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze (outline below), the flow from synthesis to GDS with seal
+ring and density fill and a timing ECO, run as one `make signoff` from a clean checkout, DRC, the clock tree's
+insertion delay at every corner, clock slew, scan shift simulation, four-state simulation, TopMetal2 spacing,
+IR drop for both loads, hold buffer area, group balance, hand-off views (`make handoff`), CI. The constraints set
+no clock transition (set_max_transition -clock_path), so no own clock-slew script is needed; sign-off's clocks
+check judges clock slew, and it passes in S3.
 
 Open, each with its row in signoff/pending and its record in runs/:
 
-- Nets between the allocator and the banks, and from the packer side, run round the SRAM block's west end, and some
-  still miss slew (9.4 ns), capacitance and setup (-3.554 ns in func) after the repair at the route stage and the ECO.
-- The stagger gates' enable paths in the test modes (-2.062 ns): the root registers are delayed to the group sinks
-  while the gates take their clock at the root.
-- Recovery in the test modes (-0.244 ns; the reset net behind the test bypass multiplexer is a chain of small
-  buffers) and hold in capture (-0.417 ns, 2 endpoints).
-- Antenna repair: 323 nets over the ratio. Repair by the guides did not finish in the time allowed.
-- 1 short to VSS at the mouth of pin channel A, where the detour buffers stand.
-- FCLK skew at the slow corner (0.727 ns in func, 1.003 ns in the test modes) and clock slew on 4 pins at the
-  typical corner. With the balancing on extracted parasitics now in the ECO (run E2 on the same route, no GDS yet),
-  func meets 0.6 ns at every corner (0.479 ns slow) and the test modes reach 0.750 ns, set by the SCK-domain
-  flip-flops behind the multiplexer's test input.
-- DRC markers of the pad straps and of Metal2 coverage: fixed in the flow, to be confirmed by the next full run.
-- sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2 (a 'tool:' row; the
-  own check `make check-signal-layers` stands in and passes).
+- Setup in func (-1.903 ns) and shift (-1.613 ns), slew (247 pins) and capacitance (83 pins). The ECO read nominal
+  parasitics at both corners, while sign-off's slow corner takes 1.12 times their capacitance, so its own view
+  ended at +0.014 ns. The ECO now reads the scaled corners (commit `2b630f2`, not yet through a full run).
+- Recovery in the test modes (-1.376 ns) on the reset net behind the test bypass multiplexer, which the ECO does
+  not time because it repairs in func.
+- Hold at the slow corner on an input port register (-0.206 ns) and at the fast corner into SRAM data pins
+  (-0.024 ns).
+- Antenna: 324 nets over the ratio. Repair after the detailed route did not converge, and diodes put in with the
+  ECO's changes left 325 router markers (runs F1 and F3), so the ECO only reports them.
+- 2 shorts to VSS under the VSS TopMetal1 strap beside the detour buffers at the mouths of pin channel A.
+- 2 leaf clock nets split by the ECO were left open (commit `9c95b1e` starts the incremental router before the
+  splits, not yet through a full run).
+- FCLK skew at the slow corner: 0.628 ns in func and 0.781 ns in the test modes, against 0.6 ns.
+- sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2 (a 'tool:' row,
+  tried again in S3 with the same result; the own check `make check-signal-layers` stands in and passes).
+- A weakness of the tool, worked round: with both corners in one session, the test modes' generated clocks took
+  their source latency across the corners (run F2). The test modes are now repaired one corner at a time, and the
+  flow's other two-corner sessions time func, which has no generated clock.
 
 ## RTL freeze
 
-The RTL is frozen at commit `e73f18d` (rtl/ unchanged since). The remaining misses above are in the layout and
-need no RTL change. The outline at freeze:
+The RTL is frozen at commit `e73f18d` (rtl/ unchanged since). The remaining misses above are in the layout, and
+none has called for an RTL change so far. The outline at freeze:
 
 | Figure | Value |
 |---|---|
@@ -78,7 +83,7 @@ need no RTL change. The outline at freeze:
 | SRAM area (eight 1024x64) | 2,111,569 um2 |
 | Core | 2268.00 x 2268.00 um at (350.40, 351.54), 5.144 mm2, 52.52% utilization |
 | Die | 2971.08 x 2971.08 um, 8.827 mm2 |
-| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 882,372 um2 (run S2) |
+| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 881,560 um2 (run S3) |
 
 ## Documents
 
@@ -105,6 +110,8 @@ flow is copied into the repository.
 | `make check-floorplan` | Floorplan, pad ring, macro, keep-out, port register and scan chain check |
 | `make picture` | The layout picture in runs/pictures |
 | `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database, and GDS stages |
+| `make timing-final` | Slow-corner timing of the final database in every mode on its own extraction |
+| `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |
 | `make own-checks` | The project's own checks on the final database (clock tree, hold buffers, signal layers, scan shift, four-state, TopMetal2 spacing, shift-load IR drop, floorplan) |
 | `make signoff` | Every stage from a clean checkout, `signoff run signoff/botley.toml`, then the project's own checks |
 

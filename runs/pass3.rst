@@ -235,7 +235,7 @@ database with sign-off's slow parasitics (flow/common.tcl's slow Liberty, constr
                                49.700   data required time
                                 1.693   slack (MET)
 
-runs/paths_s3.rst holds the worst setup and hold path of each mode from S3's reports (scripts/path_excerpts.py).
+S3's worst paths were read from its reports; runs/paths_s4.rst holds those of S4 (scripts/path_excerpts.py).
 
 Own checks of F3
 ----------------
@@ -274,3 +274,65 @@ the slow and fast corners, so its slow-corner figures are on the optimistic side
 
 runs/signoff.csv was written by ``signoff run --only slack,power,size,placement,routing --record`` on F3's final
 database, since S3 itself ran without --record.
+
+ECO on scaled corners (run F4, sign-off S4)
+-------------------------------------------
+
+Run F4 is ``make signoff NUM_CORES=7`` at commit e9c4644 in a fresh clone, whose build folder started as a copy
+of F3's stages through the route: no input of those stages changed after commit f311cde, so their stamps matched
+and only the ECO, the GDS, sign-off and the own checks ran. The ECO read the slow and fast parasitics scaled to
+sign-off's RC corners, and its incremental router started before the clock splits.
+
+::
+
+  eco: func before              setup -5.92 ns, TNS -679.81 ns, hold -0.04 ns (F3 at nominal: -4.60, -235.66)
+  eco: clock splits             2 over 8 loads, 25 for far sinks; 42 delay cells, FCLK 2.864 to 3.301 ns
+  repair_design                 199 slew and 80 capacitance misses; 48 resized, 23 buffers in 261 nets
+  hold repair                   40 endpoints, 32 buffers
+  setup repair                  82 endpoints from -0.831 ns to +0.003 ns
+  incremental route             411 nets, 4,561 markers after pass 0, 0 after pass 10
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S3 (F3)
+     - S4 (F4)
+   * - Setup at the slow corner, func
+     - -1.903 ns, 548 endpoints, TNS -311.1 ns
+     - -1.865 ns, 168 endpoints, TNS -101.8 ns (full_only to pack_valid, through sram_detour11 into 1087 fF)
+   * - Setup at the slow corner, shift / capture
+     - -1.613 ns, 72 endpoints / met
+     - -0.402 ns, 9 endpoints (mask_addr[19] to a stored address of channel 14) / met
+   * - Recovery at the slow corner, test modes
+     - -1.376 ns, 14 endpoints
+     - -1.370 ns, 14 endpoints
+   * - Hold
+     - -0.206 ns slow (25 endpoints), -0.024 ns fast func (5)
+     - -0.171 ns slow (FB_DATA[0] to port_data[0], 13 endpoints), -0.004 ns fast func (1, into SRAM A_DIN[23])
+   * - Slew and capacitance misses, slow, func
+     - 247 and 83 pins
+     - 225 and 74 pins (7.699 ns at u_channels/_1152_/C, 1091 fF on mask_fail[22]/Q against 300 fF)
+   * - Antenna nets
+     - 324
+     - 316
+   * - Router markers, opens, parasitics
+     - 2 shorts, 2 open clock nets
+     - none: routing passes but for the top_layer 'tool:' row, and every net has parasitics
+   * - LVS
+     - 2 opens, 1 short group
+     - clean (24 items pass; the 25th is the pending row of S3's short, which no longer fails)
+   * - IR drop (workload)
+     - 0.254% (separate run)
+     - passes in the full run
+
+Own checks of F4: the FCLK insertion is as in F3 (2.656 / 1.694 / 1.141 ns in func, 2.809 / 1.792 / 1.185 ns in
+the test modes), SCK 2.055 / 1.309 / 0.860 ns, and the skew 0.639 / 0.410 / 0.275 ns in func and 0.792 / 0.507 /
+0.319 ns in the test modes (the slow corner misses 0.6 ns). Hold buffers 513 cells, 8,377 um2, 0.96%. Signal
+layers, scan shift simulation of all four chains, four-state simulation, TopMetal2 spacing, shift-load IR drop
+(0.321% VDD, 0.266% VSS at 1.25 times) and the floorplan check pass. S4's power is 33.96 mW and its IR drop
+0.254% (3.047 mV). runs/signoff.csv was written by ``signoff run --only slack,power,size,placement,routing
+--record`` on F4's final database.
+
+Not done in this pass: a second ECO round on the final database, repair on global-route parasitics before the
+detailed route, a timing ECO in the test modes for the recovery miss, and antenna repair that converges.

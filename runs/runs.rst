@@ -195,5 +195,14 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - -0.206 (slow, every mode, input FB_DATA[18])
      - 126
      - DRC clean; 2 shorts, 2 open clock nets; 324 antenna nets
-     - 881,560 (sign-off)
+     - 881,555 (sign-off)
+     - pass3.rst
+   * - F4 ECO on parasitics scaled to the RC corners, GDS, sign-off S4
+     - GDS and sign-off
+     - sign-off: -1.865 / -0.402 / +0.614; recovery -1.370 in the test modes
+     - -101.8 (func slow)
+     - -0.171 (slow, every mode, input FB_DATA[0])
+     - 126
+     - DRC and LVS clean, no router marker; 316 antenna nets
+     - 882,136 (sign-off)
      - pass3.rst

@@ -3,17 +3,17 @@ botley,bench_freeze_latency_cycles,7
 botley,bench_throughput_pct,100
 botley,bench_workload_from_ns,21615
 botley,bench_workload_to_ns,51845
-botley,cell_area_um2,881555
+botley,cell_area_um2,882136
 botley,core_area_um2,5.14382e+06
 botley,die_area_um2,8.82732e+06
 botley,excepted_endpoints,58754
 botley,exceptions,19
-botley,hold_slack_ns,-0.205592
+botley,hold_slack_ns,-0.170592
 botley,max_delays_ns,10
 botley,multicycles,10
 botley,period_ns,10
-botley,power_mw,33.9216
-botley,setup_slack_ns,-1.9029
+botley,power_mw,33.9606
+botley,setup_slack_ns,-1.86513
 botley,synth_cells,30637
 botley,timed_endpoints,80763
-botley,wire_length_um,5.00529e+06
+botley,wire_length_um,5.02339e+06

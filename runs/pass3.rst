@@ -336,3 +336,8 @@ layers, scan shift simulation of all four chains, four-state simulation, TopMeta
 
 Not done in this pass: a second ECO round on the final database, repair on global-route parasitics before the
 detailed route, a timing ECO in the test modes for the recovery miss, and antenna repair that converges.
+
+``make handoff`` on F4's final database wrote build/handoff: botley.gds, botley.lef, botley.v, botley.spef, the
+Liberty models botley_slow.lib, botley_typical.lib and botley_fast.lib (74 pins each), and botley_func.sdc,
+botley_shift.sdc and botley_capture.sdc. ``signoff run --only slack,clocks,antenna,electrical,routing`` on the same
+database with the new pending list gave slack, antenna, electrical and routing open and clocks passed.

@@ -48,7 +48,8 @@ of lines and 98.6% of branches, mutants pass on the default draw and with seeds 
 modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze (outline below), the flow from synthesis to GDS with seal
 ring and density fill and a timing ECO, run as one `make signoff`, DRC, LVS, routing opens and shorts, the clock
 tree's insertion delay at every corner, clock slew, scan shift simulation, four-state simulation, TopMetal2
-spacing, IR drop for both loads, hold buffer area, group balance, hand-off views (`make handoff`), CI. The
+spacing, IR drop for both loads, hold buffer area, group balance, hand-off views (`make handoff` on run F4's
+final database: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC of three modes), CI. The
 constraints set no clock transition (set_max_transition -clock_path), so no own clock-slew script is needed;
 sign-off's clocks check judges clock slew, and it passes in S4.
 

@@ -60,7 +60,7 @@ $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	@flow/stamp.sh $@ $< flow/route.tcl flow/route_detail.tcl $(COMMON) $(SDC)
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	@flow/stamp.sh $@ $< flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl $(COMMON) $(SDC)
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl $(COMMON) $(SDC) $(ECO_ROUNDS)
 $(STAMPS)/gds.sha: $(STAMPS)/eco.sha FORCE
 	@flow/stamp.sh $@ $< flow/gds.sh flow/fill.py $(COMMON)
 $(STAMPS)/timing.sha: $(STAMPS)/place.sha FORCE
@@ -155,16 +155,26 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/cts.odb $(STAMPS)/route.sha $(SRAM_LIBS)
 	echo "stage: route done in $$(( $$(date +%s) - start )) s"
 route: $(FLOW_DIR)/routed.odb
 
-# Timing ECO on the routed database in functional mode, with the parasitics extracted in a
-# session of their own. The hold misses of run S1 in shift mode were the same encoder paths
-# as in func, and each incremental detailed route takes about half an hour here.
+# Timing ECO on the routed database in three rounds, each on the parasitics of the one
+# before, extracted in a session of their own: func at the slow and fast corners with the
+# clock work, shift at the slow corner, and func again. A round repairs the nets that it
+# changes on placement estimates, which miss the detours round the SRAM block: after one
+# round in func the ECO's own view was +0.003 ns where sign-off read -1.865 ns (run S4), and
+# the test modes' recovery miss (-1.370 ns, RST_N through the test bypass of the reset) was
+# not timed. Each round's incremental detailed route takes 10 to 20 minutes here.
+ECO_ROUNDS := 1:func:routed:eco1 2:shift:eco1:eco2 3:func:eco2:final
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	@echo "stage: eco"
 	@start=$$(date +%s); \
-	INPUT_STAGE=routed $(OPENROAD) -log $(LOGS)/extract_routed.log flow/extract.tcl > /dev/null \
-	  || { tail -20 $(LOGS)/extract_routed.log; exit 1; }; \
-	script -qefc "env MODE=func INPUT_STAGE=routed OUTPUT_STAGE=final $(OPENROAD) flow/eco.tcl" $(LOGS)/eco.log > /dev/null \
-	  || { tail -20 $(LOGS)/eco.log; exit 1; }; \
+	for entry in $(ECO_ROUNDS); do \
+	  IFS=: read -r round mode input output <<< "$$entry"; \
+	  corners="slow fast"; if [ $$mode != func ]; then corners=slow; fi; \
+	  INPUT_STAGE=$$input $(OPENROAD) -log $(LOGS)/extract_$$input.log flow/extract.tcl > /dev/null \
+	    || { tail -20 $(LOGS)/extract_$$input.log; exit 1; }; \
+	  script -qefc "env ROUND=$$round MODE=$$mode CORNERS='$$corners' INPUT_STAGE=$$input OUTPUT_STAGE=$$output \
+	    $(OPENROAD) flow/eco.tcl" $(LOGS)/eco_$$round.log > /dev/null || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
+	  echo "stage: eco round $$round ($$mode) done after $$(( $$(date +%s) - start )) s"; \
+	done; \
 	echo "stage: eco done in $$(( $$(date +%s) - start )) s"
 eco: $(FLOW_DIR)/final.odb
 

@@ -87,19 +87,40 @@ proc split_far_clock_net {net prefix gap} {
   return $count
 }
 
+# A round repairs in one mode (MODE) at the corners that CORNERS names: "slow fast" or
+# "slow". The first round (ROUND=1) also splits and balances the clock trees. A test mode is
+# repaired at one corner alone: with two corners in one session, the stagger gates'
+# generated clocks take their latency from both (see flow/cts_repair.tcl).
 set mode $::env(MODE)
+set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 read_db $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE).odb
-read_corner_liberty
+if {$corners eq "slow fast"} {
+  read_corner_liberty
+} elseif {$corners eq "slow"} {
+  read_slow_liberty
+} else {
+  error "eco: CORNERS is \"slow fast\" or \"slow\", not \"$corners\""
+}
 set ::clock_tree_built 1
 read_sdc $flow_root/constraints/botley_$mode.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
-# timing before the ECO, with the parasitics that flow/extract.tcl wrote
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE)_$corner.spef
+# parasitics that flow/extract.tcl wrote for each corner
+proc read_corner_spefs {} {
+  if {$::corners eq "slow"} {
+    read_spef $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE)_slow.spef
+  } else {
+    foreach corner $::corners {
+      read_spef -corner $corner $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE)_$corner.spef
+    }
+  }
 }
-puts "eco: $mode before"
+
+# timing before the ECO
+read_corner_spefs
+puts "eco: round $round in $mode at [join $corners { and }], before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -128,6 +149,7 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
 global_route -start_incremental -allow_congestion
 
+if {$round == 1} {
 # Split clock nets over the Liberty fanout limit of 8. The tree stage splits only the nets
 # it marks as clock nets, and the buffer that placement repair put after the FCLK pad, on a
 # net of signal type, drove 13 loads in run D2.
@@ -145,11 +167,17 @@ foreach net [[block] getNets] {
   }
 }
 puts "eco: $far_splits buffers split leaf clock nets whose sinks lie over 200 um apart"
+}
 
-# Balance the FCLK tree again on the extracted parasitics. The tree stage balanced it on
-# placement estimates, which put the long trunks' wire delay too high, so that after routing
-# the north strip's port registers were the earliest sinks, 0.727 ns before the latest at the
-# slow corner (run E1). The same passes on E1's database took that to 0.521 ns with 30 cells.
+# Balance the FCLK tree again on the extracted parasitics, in every round in func. The tree
+# stage balanced it on placement estimates, which put the long trunks' wire delay too high,
+# so that after routing the north strip's port registers were the earliest sinks, 0.727 ns
+# before the latest at the slow corner (run E1). The same passes on E1's database took that
+# to 0.521 ns with 30 cells. A round balances its new clock nets without wire, and after one
+# round the earliest sink (2.017 ns, a channel 0 counter) was 0.639 ns before the latest at
+# the slow corner in func and 0.792 ns in the test modes (run F4), so the last round
+# balances again on the wires of the rounds before.
+if {$mode eq "func"} {
 set ::root [pad_core_net [port_pad FCLK]]
 array unset ::spans
 lassign [span $::root] earliest latest
@@ -167,6 +195,7 @@ foreach {pass step_cell step margin} {1 sg13g2_dlygate4sd1_1 0.305 0.15 2 sg13g2
 array unset ::spans
 lassign [span $::root] earliest latest
 puts [format "eco: %d delay cells, FCLK sinks from %.3f to %.3f ns (new nets without wire)" $::delay_cells $earliest $latest]
+}
 
 # Nets that the resizer changes lose their extracted parasitics. With no estimate behind
 # them they fell back to wire-load models (EST-0027), which read a detour of 632 fF round the
@@ -176,10 +205,8 @@ puts [format "eco: %d delay cells, FCLK sinks from %.3f to %.3f ns (new nets wit
 # cannot serve: the guides kept in the database do not reach every pin, and the resizer
 # stopped on the first buffered net (RSZ-0074).
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE)_$corner.spef
-}
-puts "eco: $mode after balancing"
+read_corner_spefs
+puts "eco: $mode after the clock work"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -188,9 +215,13 @@ report_tns
 # the route (410 slew and 135 capacitance misses at the slow corner in run S2)
 repair_design
 
-# Repair hold at both corners, then setup at the slow corner without breaking hold
+# Repair hold at the corners loaded, then setup at the slow corner without breaking hold
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 repair_timing -setup -repair_tns 100 -max_passes 5
+puts "eco: round $round in $mode after the repairs (new nets on placement estimates)"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Legalize only the new and resized cells: the others are locked around the placement
 set locked {}
@@ -231,7 +262,7 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
 # Route the changed nets
-detailed_route -droute_end_iter 20 -output_drc $::env(REPORTS_DIR_ABS)/eco_${mode}_drc.rpt -verbose 1
+detailed_route -droute_end_iter 20 -output_drc $::env(REPORTS_DIR_ABS)/eco_${round}_${mode}_drc.rpt -verbose 1
 
 # Fill and reconnect the supplies
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -241,7 +272,7 @@ global_connect
 # with 1887 markers after 6 passes of 6 to 9 minutes (run F1). A diode beside each of the 366
 # gates over the ratio, put in with the timing changes, took 611 nets through the incremental
 # route, which left 325 markers, 298 of them shorts on Metal4 and Metal5 (run F3).
-check_antennas -report_file $::env(REPORTS_DIR_ABS)/eco_${mode}_antenna.rpt
+check_antennas -report_file $::env(REPORTS_DIR_ABS)/eco_${round}_${mode}_antenna.rpt
 
 save_stage $::env(OUTPUT_STAGE)
 write_def $::env(FLOW_DIR_ABS)/$::env(OUTPUT_STAGE).def

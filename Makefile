@@ -161,7 +161,7 @@ route: $(FLOW_DIR)/routed.odb
 # changes on placement estimates, which miss the detours round the SRAM block: after one
 # round in func the ECO's own view was +0.003 ns where sign-off read -1.865 ns (run S4), and
 # the test modes' recovery miss (-1.370 ns, RST_N through the test bypass of the reset) was
-# not timed. Each round's incremental detailed route takes 10 to 20 minutes here.
+# not timed. Each round's incremental detailed route took 5 to 21 minutes in run F6.
 ECO_ROUNDS := 1:func:routed:eco1 2:shift:eco1:eco2 3:func:eco2:final
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	@echo "stage: eco"

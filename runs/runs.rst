@@ -206,3 +206,21 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - DRC and LVS clean, no router marker; 316 antenna nets
      - 882,136 (sign-off)
      - pass3.rst
+   * - F5 antenna diodes on the global routes (708), stages through the tree from F4
+     - Detailed route (stopped after pass 8)
+     - not reached
+     - not reached
+     - not reached
+     - 126 (route stage's global route)
+     - 1,905 router markers after pass 8 (F3: 39)
+     - not recorded
+     - pass4.rst
+   * - F6 ECO in three rounds (func, shift, func) on F4's route, GDS, sign-off S6
+     - GDS and sign-off
+     - sign-off: -1.622 / -0.160 / +0.616; recovery met
+     - -92.84 (func slow)
+     - met: +0.056 slow, +0.023 fast
+     - 126
+     - DRC and LVS clean, no router marker; 315 antenna nets
+     - 883,290 (sign-off)
+     - pass4.rst

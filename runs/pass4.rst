@@ -257,3 +257,6 @@ wire between pins 790 um apart. These nets hold the remaining setup, slew and ca
 
 That run, with the new pending list, gave slack, antenna, electrical and routing open (each item on its pending
 row) and size, placement, power and clocks passed.
+
+``make handoff`` on F6's final database wrote build/handoff again: botley.gds, botley.lef, botley.v, botley.spef,
+botley_slow.lib, botley_typical.lib and botley_fast.lib (74 pins each), and the SDC of the three modes.

@@ -49,8 +49,8 @@ modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze (outline below), the flow f
 ring and density fill and a timing ECO, run as one `make signoff`, DRC, LVS, routing opens and shorts, hold and
 recovery in every mode and corner, the clock tree's insertion delay at every corner, clock slew, scan shift
 simulation, four-state simulation, TopMetal2 spacing, IR drop for both loads, hold buffer area, group balance,
-hand-off views (`make handoff`, last run on F4's final database: GDS, abstract LEF, Liberty at three corners,
-netlist, SPEF, SDC of three modes), CI. The constraints set no clock transition (set_max_transition -clock_path),
+hand-off views (`make handoff` on run F6's final database: GDS, abstract LEF, Liberty at three corners with
+74 pins each, netlist, SPEF, SDC of three modes), CI. The constraints set no clock transition (set_max_transition -clock_path),
 so no own clock-slew script is needed; sign-off's clocks check judges clock slew, and it passes in S6.
 
 Open, each with its row in signoff/pending and its record in runs/:

@@ -252,7 +252,8 @@ Own checks of F6 (``make own-checks`` inside ``make signoff``), all passing but 
      - VDD 0.321%, VSS 0.267% at 1.25 times (3.08 and 2.56 mV at the load)
 
 On F6's final database, 167 of 41,132 signal nets are routed longer than twice their pin box plus 300 um
-(711,693 um of wire against 175,509 um of pin box); sram_detour11_net, on the worst func path, has 4,811 um of
+(711,693 um of wire against 175,509 um of pin box), 157 of them with a pin in one of the two pin channels
+(x above 999 um, y 1217 to 1365 um or 2052 to 2200 um); sram_detour11_net, on the worst func path, has 4,811 um of
 wire between pins 790 um apart. These nets hold the remaining setup, slew and capacitance misses.
 
 That run, with the new pending list, gave slack, antenna, electrical and routing open (each item on its pending

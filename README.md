@@ -57,8 +57,8 @@ Open, each with its row in signoff/pending and its record in runs/:
 
 - Setup in func (-1.622 ns) and shift (-0.160 ns), slew (198 pins at the slow corner) and capacitance (72 pins).
   The cause is the routing, not the resizer's view: 167 signal nets are routed longer than twice their pin box
-  plus 300 um (711,693 um of wire on 175,509 um of pin box), most of them nets into pin channel A that the
-  global router took round the SRAM block rather than through the channel's crowded west mouth; sram_detour11's two pins lie 790 um apart and its wire is 4.8 mm. The
+  plus 300 um (711,693 um of wire on 175,509 um of pin box), 157 of them with a pin in one of the two pin
+  channels, which the global router took round the SRAM block rather than through the channels' crowded west mouths; sram_detour11's two pins lie 790 um apart and its wire is 4.8 mm. The
   resizer does not mend these nets, on extracted parasitics or on placement estimates (runs/pass4.rst). A trial
   with 200 um channels still had 187 such nets at global route. Keeping the west-fed logic out of the channels,
   or fewer nets through their mouths, is the next step; it has not been tried.

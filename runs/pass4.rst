@@ -150,8 +150,13 @@ The nets enter channel A at its west mouth, where the horizontal tracks (Metal3 
 of the east banks and the channel's own cells; once the mouth is full the global router goes round the block.
 A trial with 200 um channels in place of 150 (settings.tcl, stages from the floorplan to global route, 7 threads)
 routed globally with no overflow (126 in F4) but still had 187 such nets (754,466 um of guides against 185,462 um),
-and its setup at global route was -2.33 ns (F4: -0.92 ns). Wider channels alone do not end the detours; the next
-step is to keep the logic that the west feeds out of the channels, or to bring fewer nets through the mouths.
+and its setup at global route was -2.33 ns (F4: -0.92 ns). A second trial, on F4's tree database with the route stage's
+layer adjustments lowered from 0.5, 0.25, 0.1 and 0.05 (Metal2 to Metal5) to 0.3, 0.1, 0.05 and 0, routed globally
+with an overflow of 6 and 128 such nets (520,848 um of guides against 129,681 um), and -0.90 ns and TNS -3.15 ns at
+global route; its detailed route was not run, so whether the router keeps up with less reserve is not known
+(runs/route.rst tells how the present adjustments were chosen). Neither change alone ends the detours; the next step is to keep the logic that the
+west feeds out of the channels, or to bring fewer nets through the mouths, judged at global route with these
+counts.
 
 Run F6 and sign-off S6
 ----------------------

@@ -13,6 +13,7 @@
   "rtl/botley_encoder.sv",
   "rtl/botley_input.sv",
   "rtl/botley_packer.sv",
+  "rtl/botley_read_mux.sv",
   "rtl/botley_regs.sv",
   "rtl/botley_scan_mux.sv",
   "rtl/botley_spi.sv",

@@ -36,6 +36,8 @@ Units
      - Record kind and layout, packing into 128-bit words with one held half
    * - ``botley_allocator``
      - Ring and post-region pointers, trigger placement, full freeze, bank interface, readout
+   * - ``botley_read_mux``
+     - First level of the read multiplexer for the four banks of one pin channel, lane select included
    * - ``botley_sram``
      - Wrapper of ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (A_BM and A_DLY tied high, BIST pins tied off)
    * - ``botley_spi``

@@ -63,11 +63,115 @@ foreach entry [port_registers] {
 }
 puts "place: [llength $held] port registers held at their pads"
 
+# Boxes of the pin channels between SRAM rows 1 and 2 and rows 3 and 4, from the block's west
+# edge to the core's east edge, in database units.
+proc sram_channels {} {
+  set west {}
+  set bottoms {}
+  set tops {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      set box [$inst getBBox]
+      lappend west [$box xMin]
+      lappend bottoms [$box yMin]
+      lappend tops [$box yMax]
+    }
+  }
+  set west [tcl::mathfunc::min {*}$west]
+  set bottoms [lsort -integer -unique $bottoms]
+  set tops [lsort -integer -unique $tops]
+  if {[llength $bottoms] != 4 || [llength $tops] != 4} {
+    fail "sram_channels: expected four SRAM rows, found [llength $bottoms]"
+  }
+  set east [[[block] getCoreArea] xMax]
+  return [list [list $west [lindex $tops 0] $east [lindex $bottoms 1]] \
+    [list $west [lindex $tops 2] $east [lindex $bottoms 3]]]
+}
+
+# Move every cell that serves the SRAM pins of one channel into that channel: a tie cell whose
+# loads are all SRAM pins goes to their mean, a gate with two or more inputs driven by SRAM
+# outputs to the mean of those outputs, and then a gate with two or more inputs driven by
+# gates moved so far to the mean of their places (the lane select behind the first level of
+# the read multiplexer). Detailed placement legalizes them.
+proc move_to_sram_pins {boxes} {
+  set moved [dict create]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set places [dict create]
+    foreach inst [[block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master getName] eq $::sram_master || [$inst isFixed] || [$master isBlock]} continue
+      if {[dict exists $moved $inst]} continue
+      set points {}
+      set tie [string match sg13g2_tie* [$master getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$tie && [$iterm isOutputSignal] && $pass == 0} {
+          foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            if {[[[$load getInst] getMaster] getName] ne $::sram_master} {
+              set points {}
+              break
+            }
+            lappend points [inst_pin_center $load]
+          }
+        } elseif {!$tie && [$iterm isInputSignal]} {
+          set driver [net_driver $net]
+          if {$driver eq "NULL"} continue
+          set source [$driver getInst]
+          if {$pass == 0 && [[$source getMaster] getName] eq $::sram_master} {
+            lappend points [inst_pin_center $driver]
+          } elseif {$pass == 1 && [dict exists $moved $source]} {
+            lappend points [dict get $moved $source]
+          }
+        }
+      }
+      if {[llength $points] < ($tie ? 1 : 2)} continue
+      set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$y >= $y0 - [dbu 2] && $y <= $y1 + [dbu 2]} {
+          set width [$master getWidth]
+          set height [$master getHeight]
+          set x [expr {int(max($x0, min($x1 - $width, $x - $width / 2)))}]
+          set y [expr {int(max($y0, min($y1 - $height, $y - $height / 2)))}]
+          $inst setLocation $x $y
+          dict set places $inst [list [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
+          break
+        }
+      }
+    }
+    puts "place: pass $pass moved [dict size $places] cells to the SRAM pins they serve"
+    set moved [dict merge $moved $places]
+  }
+}
+
+proc inst_pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # place for timing in functional mode
 read_sdc $flow_root/constraints/botley_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
+# Keep the pin channels for the cells that serve the SRAMs. Placed freely, the encoder, the
+# packer and most of the allocator went into pin channel A, and in run F6 512 nets crossed its
+# west mouth, where Metal3 and Metal5 offer about 530 tracks after the router's reserve: the
+# global router led the rest round the SRAM block. The channels are blocked during global
+# placement, and then the tie cells of the SRAM pins and each channel's read multiplexer are
+# moved to the pins they serve.
+set channel_boxes [sram_channels]
+set channel_blockages {}
+foreach box $channel_boxes {
+  lappend channel_blockages [odb::dbBlockage_create [block] {*}$box]
+}
 global_placement -density $place_density -timing_driven
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+move_to_sram_pins $channel_boxes
 
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -61,7 +61,7 @@ module botley_allocator
   logic [BANKS-1:0]           bank_enable;
   logic [BANKS-1:0]           bank_access;
   logic [BANKS-1:0][63:0]     bank_data;
-  logic [63:0]                read_word;
+  logic [1:0][31:0]           channel_half;
   logic [31:0]                readout;
 
   // Take the region sizes for the capture
@@ -200,12 +200,22 @@ module botley_allocator
     );
   end
 
+  // Select within each pin channel first
+  // Banks 0 to 3 face pin channel A and banks 4 to 7 pin channel B. A multiplexer of its own for each channel
+  // stands there and sends 32 lines out of it instead of the banks' 256, which left no room at the channel mouth.
+  for (genvar c = 0; c < 2; c++) begin : gen_read
+    botley_read_mux u_read_mux (
+      .bank_data(bank_data[4 * c +: 4]),
+      .bank(read_bank[1:0]),
+      .upper(read_upper),
+      .half(channel_half[c])
+    );
+  end
+
   // Load the readout
   // The bank output settles 7.3 ns after its clock at the slow corner, so the readout register loads two edges
   // after the edge that sampled the read enable (a multicycle path of 2). The address and every bank are left
   // idle until then.
-  assign read_word = bank_data[read_bank];
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       readout <= '0;
@@ -213,7 +223,7 @@ module botley_allocator
     end else begin
       mem_valid <= read_wait[1];
       if (read_wait[1])
-        readout <= read_upper ? read_word[63:32] : read_word[31:0];
+        readout <= channel_half[read_bank[2]];
     end
 
   assign mem_data = readout;

@@ -211,6 +211,36 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Buffer every driver whose extracted load is over its limit. repair_design judges these
+# nets on placement estimates and leaves them: in the last round of run F7 it found 205
+# capacitance misses and mended none, and sign-off found 190 pins over at the slow corner,
+# 181 of them SRAM outputs (limit 64 fF) on their way to the read multiplexer. The buffer
+# stands at the driver's pin and takes over every load. Output pads are left out: their
+# load is the board's, set in the SDC.
+set report_file $::env(REPORTS_DIR_ABS)/eco_${round}_${mode}_capacitance.rpt
+report_check_types -max_capacitance -violators -digits 4 > $report_file
+set report [open $report_file]
+set buffered 0
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*$|^max capacitance$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line]} continue
+  if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)$} $line -> name load]} {
+    error "eco: unread line in $report_file: $line"
+  }
+  set pin [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]
+      || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+  set box [$iterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell [expr {$load < 1.0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] \
+    -net [get_nets -of_objects $pin] -location [list $x $y] \
+    -buffer_name capacitance_buffer -net_name capacitance_net
+  incr buffered
+}
+close $report
+puts "eco: $buffered drivers over their capacitance limit buffered"
+
 # Slew, capacitance and fanout first: the nets led round the SRAM block broke them after
 # the route (410 slew and 135 capacitance misses at the slow corner in run S2)
 repair_design

@@ -177,12 +177,35 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# flip-flops clocked through the SCK multiplexer, on SCK in func
+proc on_sck {inst} {
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {$master eq "sg13g2_mux2_1"} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+      return 0
+    }
+    set iterm [$cell findITerm A]
+  }
+}
+
 # Stitch one chain per group, nearest neighbour first from the scan input pad. Flip-flops
 # on the inverted clock follow the first rising-edge flip-flop behind a lockup latch, which
 # is open while their clock pin is high, so that each takes the value its predecessor held
 # before the pulse. The rest of the rising-edge flip-flops follow them. Closing the chain on
 # the inverted clock left the scan output half a pulse plus the tree's insertion, 5 ns short
 # in shift, and opening it there gave the scan input half a period, 1.5 ns short.
+# The flip-flop ahead of the latch is taken among those on SCK, the inverted flip-flops'
+# clock in func: in run F7 the nearest one was an allocator register on FCLK, and sign-off's
+# crossings check found an unlisted FCLK-to-SCK path into the latch.
 set scan_enable [scan_enable_net]
 set report [open $::env(REPORTS_DIR_ABS)/scan_chains.txt w]
 set counts {}
@@ -191,7 +214,7 @@ dict for {group flops} [group_flops] {
   foreach entry $flops {
     lassign $entry inst inverted
     if {[[$inst findITerm SCE] getNet] eq $scan_enable} {
-      lappend stitched [list $inst $inverted {*}[inst_center $inst]]
+      lappend stitched [list $inst $inverted {*}[inst_center $inst] [on_sck $inst]]
     }
   }
   set position [inst_center [port_pad [lindex $scan_ports $group]]]
@@ -200,6 +223,11 @@ dict for {group flops} [group_flops] {
   foreach {inverted limit} {0 1 1 0 0 0} {
     set left [lsearch -all -inline -index 1 $pool $inverted]
     set pool [lsearch -all -inline -not -index 1 $pool $inverted]
+    set sck [lsearch -all -inline -index 4 $left 1]
+    if {$limit == 1 && [llength [lsearch -all -index 1 $stitched 1]] && [llength $sck]} {
+      lappend pool {*}[lsearch -all -inline -index 4 $left 0]
+      set left $sck
+    }
     set taken 0
     while {[llength $left] && ($limit == 0 || $taken < $limit)} {
       lassign $position px py

@@ -155,14 +155,14 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/cts.odb $(STAMPS)/route.sha $(SRAM_LIBS)
 	echo "stage: route done in $$(( $$(date +%s) - start )) s"
 route: $(FLOW_DIR)/routed.odb
 
-# Timing ECO on the routed database in three rounds, each on the parasitics of the one
+# Timing ECO on the routed database in five rounds, each on the parasitics of the one
 # before, extracted in a session of their own: func at the slow and fast corners with the
-# clock work, shift at the slow corner, and func again. A round repairs the nets that it
-# changes on placement estimates, which miss the detours round the SRAM block: after one
+# clock work, then shift at the slow corner and func again, twice. A round repairs the nets
+# that it changes on placement estimates, which miss what the route makes of them: after one
 # round in func the ECO's own view was +0.003 ns where sign-off read -1.865 ns (run S4), and
-# the test modes' recovery miss (-1.370 ns, RST_N through the test bypass of the reset) was
-# not timed. Each round's incremental detailed route took 5 to 21 minutes in run F6.
-ECO_ROUNDS := 1:func:routed:eco1 2:shift:eco1:eco2 3:func:eco2:final
+# with three rounds the last func round broke the test modes' recovery and hold by up to
+# 0.15 ns, which no later round saw (run F8).
+ECO_ROUNDS := 1:func:routed:eco1 2:shift:eco1:eco2 3:func:eco2:eco3 4:shift:eco3:eco4 5:func:eco4:final
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	@echo "stage: eco"
 	@start=$$(date +%s); \

@@ -169,6 +169,49 @@ foreach net [[block] getNets] {
 puts "eco: $far_splits buffers split leaf clock nets whose sinks lie over 200 um apart"
 }
 
+# Put a diode beside every gate pin over the antenna ratio on the routed wires. The route
+# stage puts its diodes in by the global routes, and the detailed routes differ: run F8 kept
+# 100 nets over the ratio after its route. The round routes their nets again.
+set antenna_report $::env(REPORTS_DIR_ABS)/eco_${round}_${mode}_antenna_before.rpt
+check_antennas -verbose -report_file $antenna_report
+set report [open $antenna_report]
+set pin ""
+set over [dict create]
+while {[gets $report line] >= 0} {
+  if {[regexp {^Net: } $line]} {
+    set pin ""
+  } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+    set pin $name
+  } elseif {[string match *VIOLATED* $line]} {
+    if {$pin eq ""} {
+      error "eco: a violation outside a pin in $antenna_report: $line"
+    }
+    dict set over $pin 1
+  } elseif {![regexp {^\s*$|^\s*Layer: |^\s*(Partial|Cumulative) (side )?area ratio: |^\s*Required ratio: } $line]} {
+    error "eco: unread line in $antenna_report: $line"
+  }
+}
+close $report
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_index 0
+foreach name [dict keys $over] {
+  set split [string last / $name]
+  set inst [[block] findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: the antenna report names no instance in $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  while {[[block] findInst antenna_diode$diode_index] ne "NULL"} {
+    incr diode_index
+  }
+  set diode [odb::dbInst_create [block] $diode_master antenna_diode$diode_index]
+  set box [$iterm getBBox]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+}
+puts "eco: [dict size $over] gate pins over the antenna ratio get a diode"
+
 # Balance the FCLK tree again on the extracted parasitics, in every round in func. The tree
 # stage balanced it on placement estimates, which put the long trunks' wire delay too high,
 # so that after routing the north strip's port registers were the earliest sinks, 0.727 ns
@@ -247,7 +290,10 @@ repair_design
 
 # Repair hold at the corners loaded, then setup at the slow corner without breaking hold
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
-repair_timing -setup -repair_tns 100 -max_passes 5
+# Setup is repaired to 0.3 ns in the round's own view: the nets that it changes are timed on
+# placement estimates, which read the limit loop 0.31 ns better than sign-off did after
+# their route (run F8: +0.03 against -0.28 ns).
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 5
 puts "eco: round $round in $mode after the repairs (new nets on placement estimates)"
 report_worst_slack -max
 report_worst_slack -min

@@ -155,14 +155,16 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/cts.odb $(STAMPS)/route.sha $(SRAM_LIBS)
 	echo "stage: route done in $$(( $$(date +%s) - start )) s"
 route: $(FLOW_DIR)/routed.odb
 
-# Timing ECO on the routed database in five rounds, each on the parasitics of the one
+# Timing ECO on the routed database in six rounds, each on the parasitics of the one
 # before, extracted in a session of their own: func at the slow and fast corners with the
-# clock work, then shift at the slow corner and func again, twice. A round repairs the nets
-# that it changes on placement estimates, which miss what the route makes of them: after one
-# round in func the ECO's own view was +0.003 ns where sign-off read -1.865 ns (run S4), and
-# with three rounds the last func round broke the test modes' recovery and hold by up to
-# 0.15 ns, which no later round saw (run F8).
-ECO_ROUNDS := 1:func:routed:eco1 2:shift:eco1:eco2 3:func:eco2:eco3 4:shift:eco3:eco4 5:func:eco4:final
+# clock work, then shift at the slow corner and func again, and shift last. A round repairs
+# the nets that it changes on placement estimates, which miss what the route makes of them:
+# after one round in func the ECO's own view was +0.003 ns where sign-off read -1.865 ns (run
+# S4). A func round balances the FCLK tree, which moves group 3's clock and the SCK-domain
+# flip-flops behind it in the test modes: ending on func, runs F8 and F10 missed hold in shift
+# and capture by 0.105 and 0.273 ns (SPI_MOSI to u_spi/is_read), which no later round timed.
+ECO_ROUNDS := 1:func:routed:eco1 2:shift:eco1:eco2 3:func:eco2:eco3 4:shift:eco3:eco4 5:func:eco4:eco5 \
+	6:shift:eco5:final
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	@echo "stage: eco"
 	@start=$$(date +%s); \

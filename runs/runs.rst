@@ -224,3 +224,66 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - DRC and LVS clean, no router marker; 315 antenna nets
      - 883,290 (sign-off)
      - pass4.rst
+   * - T1 channels blocked in global placement, old read multiplexer (trial)
+     - Global route
+     - -7.27 at global route (worst of func's corners)
+     - -129.97
+     - not judged
+     - 5,737
+     - not run
+     - not recorded
+     - pass5.rst
+   * - T2 own read multiplexer per pin channel, channels blocked (trial, commit 322de05)
+     - Global route
+     - -0.64 at global route (worst of func's corners)
+     - -10.61
+     - not judged
+     - 0
+     - not run
+     - not recorded
+     - pass5.rst
+   * - F7 read multiplexer per channel, channels clear (commit 322de05), sign-off
+     - GDS and sign-off
+     - sign-off: +0.100 / +0.336 / +1.131
+     - 0
+     - met: +0.063 slow, +0.048 fast
+     - 0
+     - DRC and LVS clean, no router marker; 334 antenna nets; 190 capacitance pins (slow)
+     - 872,250 (sign-off)
+     - pass5.rst
+   * - F8 as F7, with antenna diodes on the global routes (736), sign-off
+     - GDS and sign-off
+     - sign-off: -0.282 / -0.282 / met; recovery -0.145 in the test modes
+     - -1.029 (func slow)
+     - -0.105 (slow, shift and capture, SPI_MOSI)
+     - 0
+     - no router marker; 100 antenna nets; 233 capacitance pins (slow)
+     - not recorded
+     - pass5.rst
+   * - F9 latch fed from SCK, electrical buffers in the ECO, diodes on the global routes (commit 58c8dd5)
+     - GDS and sign-off (stopped after LVS, which passed)
+     - sign-off: +0.039 / +0.147 / +0.943
+     - 0
+     - -0.278 (slow, shift and capture, SPI_MOSI)
+     - 0
+     - LVS clean, no router marker; 90 antenna nets; 1 slew and 1 capacitance pin (slow)
+     - not recorded
+     - pass5.rst
+   * - F10 diodes in each ECO round, setup margin 0.3 ns, five rounds, on F9's route (commit 59f2644)
+     - GDS and sign-off (killed by the system for memory during DRC and LVS)
+     - sign-off: +0.367 / +0.399 / +0.745
+     - 0
+     - -0.273 (slow, shift and capture, SPI_MOSI)
+     - 0
+     - no router marker; 1 antenna net; 10 slew and 1 capacitance pin (slow)
+     - not recorded
+     - pass5.rst
+   * - F11 F10's five ECO rounds and a sixth in shift (commit 857f480), GDS, sign-off S11
+     - GDS and sign-off
+     - sign-off: +0.360 / +0.405 / +0.737
+     - 0
+     - -0.273 (slow, shift and capture, SPI_MOSI; func +0.199), +0.053 fast
+     - 0
+     - DRC and LVS clean, no router marker; 1 antenna net; 1 slew pin (slow)
+     - 882,103 (sign-off)
+     - pass5.rst

@@ -8,84 +8,94 @@ once capture stops. The chip has 90 pads and full scan in four stagger groups sh
 
 ![Routed die](runs/pictures/route.png)
 
-The picture is the final database of run F6 (`make picture-route`, cells and fill only, wires not drawn): the SRAM
+The picture is the final database of run F11 (`make picture-route`, cells and fill only, wires not drawn): the SRAM
 block in the northeast with its two pin channels, the logic in the L to its west and south, and the pad ring.
 
 ## Status
 
 The design is **not signed off**. `make signoff NUM_CORES=7` runs from a clean checkout through synthesis, scan,
-floorplan, power grid, placement, clock tree, routing, the timing ECO (three rounds: func, shift, func), GDS with
-seal ring and fill, `signoff run` and the own checks. Run F6 did so at commit `730b1a8`, with the stages through
-the route taken from run F4 (and F3), whose inputs they share (runs/pass4.rst). Its sign-off S6 gives SIGNOFF FAIL
-with 25 checks passed, DRC, LVS, clocks, parasitics, power and IR drop among them. Slack failed only on the
-recovery and hold rows of the pending list, which no longer fail and are gone from it, and record on the older
-runs/signoff.csv, since rewritten from F6. Setup in func and shift, slew and capacitance, antenna and the routing
-top_layer 'tool:' row miss, and so does the own clock tree check's skew at the slow corner, each with its row in
-`signoff/pending`.
+floorplan, power grid, placement, clock tree, routing, the timing ECO (six rounds: func, shift, func, shift, func,
+shift), GDS with seal ring and fill, `signoff run` and the own checks. Run F11 is the run of record, at commit
+`857f480`: run F9 built every stage through the route from a clean checkout at `58c8dd5`, run F10 took those stages
+(same inputs) and ran five ECO rounds at `59f2644`, and F11 took F10's five rounds and ran the sixth with the
+Makefile's own commands before `make signoff` went on (runs/pass5.rst). Its sign-off S11 gives SIGNOFF FAIL with
+25 checks passed, DRC, LVS, clocks, crossings, parasitics, power and IR drop among them. Slack and electrical failed on the hold and slew misses below and on pending rows for the
+setup and capacitance misses of run F6, which no longer fail and are gone from the list, and record on the older
+runs/signoff.csv, since rewritten from F11. Antenna (1 net) and the routing top_layer 'tool:' row stay open, and
+the own clock tree check's skew misses at the slow corner, each with its row in `signoff/pending`.
 
-The figures below come from run F6 with sign-off S6 (flow of commit `730b1a8`, bench of commit `7c58093`) unless a
-run names another.
+The figures below come from run F11 with sign-off S11 (flow of commit `857f480`, RTL of commit `322de05`,
+bench of commit `7c58093`) unless a run names another.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | One vector per FCLK cycle at any fail density | 100% of valid vectors recorded (2995 of 2995) | bench run workload |
 | FREEZE at most 8 cycles after the crossing vector | 7 (limit 5, full 7), zero-delay RTL | bench run workload |
-| Setup at the slow corner with OCV, every mode | func -1.622 ns (141 endpoints, TNS -92.84 ns, nets routed round the SRAM block into pin channel A), shift -0.160 ns (1 endpoint), capture +0.616 ns. Recovery met in every mode. Typical and fast met in every mode | S6 |
-| Hold at the slow and fast corners, every mode | met: worst +0.056 ns at the slow corner and +0.023 ns at the fast corner | S6 |
-| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 2.750 / 1.752 / 1.180 ns in func and 2.809 / 1.792 / 1.185 ns in the test modes (slow / typical / fast); SCK 2.055 / 1.309 / 0.860 ns. Skew in func 0.624 / 0.401 / 0.270 ns, in shift and capture 0.684 / 0.441 / 0.275 ns, with the SCK-domain flip-flops among the sinks | F6 |
-| Static IR drop at most 2% at 1.25 times the heavier load | shift load 0.321% VDD and 0.267% VSS at 1.25 times (own script, 3.08 and 2.56 mV at the load); sign-off's ir check on the workload 0.254% (3.053 mV) at 34.04 mW | F6, S6 |
-| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F6 |
-| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F6 |
-| Hold buffers under 8% of cell area | 1.04% (560 delay cells, 9,145 um2 of 877,154 um2) | F6 |
-| Starting utilization 52% on a square die | 52.52%, die 2971.08 um square, core 2268.00 um | F6 |
-| About 31,000 instances | 27,896 without ABC buffers after synthesis (speed script), FIRST_FAIL_ENTRIES = 2 | P6 |
-| Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker, short or open; 315 nets over the antenna ratio; every signal wire on Metal1 to Metal5 (own check) | S6, F6 |
-| Shift simulation of every chain | all four chains pass on the final netlist (flush, random, rest, capture, 0 errors) | F6 |
-| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F6 |
+| Setup at the slow corner with OCV, every mode | met: func +0.360 ns, shift +0.405 ns, capture +0.737 ns; recovery met; typical and fast met in every mode | S11 |
+| Hold at the slow and fast corners, every mode | func met (+0.199 ns slow, +0.053 ns fast); shift and capture miss at the slow corner by 0.273 ns (SPI_MOSI to u_spi/is_read, 2 endpoints, TNS -0.324 ns) and meet it at the typical (+0.103 ns) and fast (+0.053 ns) corners | S11 |
+| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 2.741 / 1.746 / 1.176 ns in func and 2.913 / 1.859 / 1.230 ns in the test modes (slow / typical / fast); SCK 2.158 / 1.375 / 0.904 ns. Skew in func 0.611 / 0.415 / 0.288 ns, in shift and capture 0.784 / 0.527 / 0.342 ns, with the SCK-domain flip-flops among the sinks: the slow corner misses | F11 |
+| Static IR drop at most 2% at 1.25 times the heavier load | shift load 0.312% VDD and 0.267% VSS at 1.25 times (own script, 3.00 and 2.56 mV at the load); sign-off's ir check on the workload VDD 0.22% (2.69 mV) and VSS 0.25% (3.02 mV) at 33.63 mW | F11, S11 |
+| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F11 |
+| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F11 |
+| Hold buffers under 8% of cell area | 0.91% (484 delay cells, 7,904 um2 of 871,342 um2) | F11 |
+| Starting utilization 52% on a square die | 52.53%, die 2971.08 um square, core 2268.00 um | F11 |
+| About 31,000 instances | 28,054 without ABC buffers after synthesis (speed script), FIRST_FAIL_ENTRIES = 2 | F11 |
+| Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker, short or open; 1 net over the antenna ratio; 1 pin over its slew limit (bank 2's A_DIN[6], 0.6175 ns against 0.5952 ns, slow corner); every signal wire on Metal1 to Metal5 (own check) | S11, F11 |
+| Shift simulation of every chain | all four chains pass on the final netlist (flush, random, rest, capture, 0 errors) | F11 |
+| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F11 |
 
-Closed: specification and review table, reference model, RTL, self-checking testbench (ten runs, coverage 99.7%
-of lines and 98.6% of branches, mutants pass on the default draw and with seeds 2 and 3), constraints for the three
-modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze (outline below), the flow from synthesis to GDS with seal
-ring and density fill and a timing ECO, run as one `make signoff`, DRC, LVS, routing opens and shorts, hold and
-recovery in every mode and corner, the clock tree's insertion delay at every corner, clock slew, scan shift
-simulation, four-state simulation, TopMetal2 spacing, IR drop for both loads, hold buffer area, group balance,
-hand-off views (`make handoff` on run F6's final database: GDS, abstract LEF, Liberty at three corners with
-74 pins each, netlist, SPEF, SDC of three modes), CI. The constraints set no clock transition (set_max_transition -clock_path),
-so no own clock-slew script is needed; sign-off's clocks check judges clock slew, and it passes in S6.
+Closed: specification and review table, reference model, RTL, self-checking testbench (ten runs, coverage and
+mutants pass in CI on the RTL of commit `322de05`), constraints for the three modes, cell count and
+FIRST_FAIL_ENTRIES, RTL freeze (outline below), the flow from synthesis to GDS with seal ring and density fill and a
+timing ECO, run as one `make signoff`, LVS, routing opens and shorts, setup and recovery in every mode and corner,
+hold in func and at the typical and fast corners, capacitance, the clock tree's insertion delay at every corner,
+clock slew, scan shift simulation, four-state simulation, TopMetal2 spacing, IR drop for both loads, hold buffer
+area, group balance, hand-off views (`make handoff` on run F11's final database: GDS, abstract LEF, Liberty at
+three corners with 74 pins each, netlist, SPEF, SDC of three modes), CI. The constraints set no clock transition
+(set_max_transition -clock_path), so no own clock-slew script is needed; sign-off's clocks check judges clock slew,
+and it passes in S11.
 
 Open, each with its row in signoff/pending and its record in runs/:
 
-- Setup in func (-1.622 ns) and shift (-0.160 ns), slew (198 pins at the slow corner) and capacitance (72 pins).
-  The cause is the routing, not the resizer's view: 167 signal nets are routed longer than twice their pin box
-  plus 300 um (711,693 um of wire on 175,509 um of pin box), 157 of them with a pin in one of the two pin
-  channels, which the global router took round the SRAM block rather than through the channels' crowded west mouths; sram_detour11's two pins lie 790 um apart and its wire is 4.8 mm. The
-  resizer does not mend these nets, on extracted parasitics or on placement estimates (runs/pass4.rst). A trial
-  with 200 um channels still had 187 such nets at global route. Keeping the west-fed logic out of the channels,
-  or fewer nets through their mouths, is the next step; it has not been tried.
-- Antenna: 315 nets over the ratio. Three repairs were tried and dropped: after the detailed route (F1), with the
-  ECO (F3), and diodes on the global routes before the detailed route (F5: 708 diodes, 1,905 router markers after
-  8 passes, a third of the diodes in the column of detour buffers west of the block).
-- FCLK skew at the slow corner: 0.624 ns in func and 0.684 ns in the test modes, against 0.6 ns.
+- Hold in shift and capture at the slow corner: -0.273 ns, SPI_MOSI into u_spi/is_read, 2 endpoints. The ECO's
+  last round, in shift, read the same -0.273 ns on the extracted parasitics, but its hold repair then reported
+  +0.166 ns without adding or resizing a cell, so the path kept its delay. A delay cell put in by the ECO from the
+  extracted view, as the electrical buffers are, has not been tried.
+- One pin over its slew limit at the slow corner: bank 2's A_DIN[6] (0.6175 ns against 0.5952 ns).
+- One net over the antenna ratio (net21413 on Metal2 at u_allocator/_1315_/A, 497.77 against 200). The route stage
+  puts diodes in on the global routes, and each ECO round puts one beside every gate pin over the ratio on the
+  routed wires: 66 nets after the route, 1 after the sixth round.
+- FCLK skew at the slow corner: 0.611 ns in func and 0.784 ns in the test modes, against 0.6 ns (typical and fast
+  meet it). The earliest sink is the phase counter's phase[0] on the FCLK root (2.129 ns), the latest a channel
+  register in func (2.741 ns) and the SPI target's shift_out[9] in the test modes (2.913 ns). The FCLK
+  balancer works in the func rounds alone, and in the last of them its own view put the sinks within 0.378 ns
+  (3.068 to 3.446 ns from the clock port) where the own check measures 0.611 ns. In the test modes the SCK-domain
+  flip-flops behind the SCK multiplexer are the latest sinks, and no round balances them.
 - sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2 (a 'tool:' row,
-  tried again with signoff 1.6d on F4's database and in S6 with the same result; the own check `make
-  check-signal-layers` stands in and passes).
+  tried again with signoff 1.6d in S7 to S11 with the same result; the own check `make check-signal-layers` stands
+  in and passes).
+- Code repeated between files, to be shared when those stages run again: the diode placement in flow/eco.tcl and
+  flow/route_detail.tcl, and the clock net split in flow/eco.tcl and flow/clock_balance.tcl.
 - A weakness of the tool, worked round: with both corners in one session, the test modes' generated clocks took
   their source latency across the corners (run F2). The test modes are repaired one corner at a time, in the tree
-  stage and in the ECO's shift round, and the flow's other two-corner sessions time func, which has no generated
+  stage and in the ECO's shift rounds, and the flow's other two-corner sessions time func, which has no generated
   clock.
 
 ## RTL freeze
 
-The RTL is frozen at commit `e73f18d` (rtl/ unchanged since). The remaining misses above are in the layout, and
-none has called for an RTL change so far. The outline at freeze:
+The RTL was frozen at commit `e73f18d`. It changed once since, at commit `322de05`, for a reason from the layout:
+the synthesized read multiplexer took banks of both pin channels into each of its first-level cells, so all 512
+SRAM outputs had to leave their channels, and the channels' west mouths overflowed (runs/pass5.rst).
+`botley_read_mux` now selects among the four banks of one channel, and the allocator has one per channel. The bench,
+coverage, mutants, equivalence and gate-level simulation pass on the new RTL (S11). The outline:
 
 | Figure | Value |
 |---|---|
-| Standard-cell area of the scan netlist at the floorplan | 589,811 um2 (27,896 instances without ABC buffers after synthesis) |
+| Standard-cell area of the scan netlist at the floorplan | 590,418 um2 (28,054 instances without ABC buffers after synthesis) |
 | SRAM area (eight 1024x64) | 2,111,569 um2 |
-| Core | 2268.00 x 2268.00 um at (350.40, 351.54), 5.144 mm2, 52.52% utilization |
+| Core | 2268.00 x 2268.00 um at (350.40, 351.54), 5.144 mm2, 52.53% utilization |
 | Die | 2971.08 x 2971.08 um, 8.827 mm2 |
-| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 883,290 um2 (run S6) |
+| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 882,103 um2 (run S11) |
 
 ## Documents
 
@@ -111,7 +121,7 @@ flow is copied into the repository.
 | `make units` | Synthesized cells per unit |
 | `make check-floorplan` | Floorplan, pad ring, macro, keep-out, port register and scan chain check |
 | `make picture` | The layout picture in runs/pictures |
-| `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (three rounds), and GDS stages |
+| `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (five rounds), and GDS stages |
 | `make timing-final` | Slow-corner timing of the final database in every mode on its own extraction |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |
 | `make own-checks` | The project's own checks on the final database (clock tree, hold buffers, signal layers, scan shift, four-state, TopMetal2 spacing, shift-load IR drop, floorplan) |

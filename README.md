@@ -121,7 +121,7 @@ flow is copied into the repository.
 | `make units` | Synthesized cells per unit |
 | `make check-floorplan` | Floorplan, pad ring, macro, keep-out, port register and scan chain check |
 | `make picture` | The layout picture in runs/pictures |
-| `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (five rounds), and GDS stages |
+| `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds), and GDS stages |
 | `make timing-final` | Slow-corner timing of the final database in every mode on its own extraction |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |
 | `make own-checks` | The project's own checks on the final database (clock tree, hold buffers, signal layers, scan shift, four-state, TopMetal2 spacing, shift-load IR drop, floorplan) |

@@ -139,3 +139,8 @@ min = 100
 [[goal]]
 figure = "bench_freeze_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 2971.08 um square die, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8827400

@@ -200,7 +200,8 @@ $(REPORTS)/timing_summary.txt: $(FLOW_DIR)/place.odb $(STAMPS)/timing.sha $(SRAM
 
 timing: $(REPORTS)/timing_summary.txt
 
-# parasitics of the final database
+# parasitics of the final database, at nominal RC and for each corner
+$(FLOW_DIR)/final_slow.spef: $(FLOW_DIR)/final.spef
 $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 	@mkdir -p $(LOGS)
 	INPUT_STAGE=final $(OPENROAD) -log $(LOGS)/extract_final.log flow/extract.tcl > /dev/null \
@@ -281,10 +282,11 @@ test-ci-checks: $(FLOW_DIR)/gplace.odb
 CORNERS := slow typical fast
 MODES := func shift capture
 CHECK_DATABASE ?= $(FLOW_DIR)/final.odb
-check-clock-tree: $(CHECK_DATABASE)
+CHECK_SPEF = $(basename $(CHECK_DATABASE))_$(1).spef
+check-clock-tree: $(CHECK_DATABASE) $(call CHECK_SPEF,slow)
 	@status=0; \
 	for corner in $(CORNERS); do for mode in $(MODES); do \
-	  DATABASE=$(CHECK_DATABASE) CORNER=$$corner MODE=$$mode $(OPENROAD) -log $(LOGS)/clock_tree_$${mode}_$$corner.log \
+	  DATABASE=$(CHECK_DATABASE) SPEF=$(call CHECK_SPEF,$$corner) CORNER=$$corner MODE=$$mode $(OPENROAD) -log $(LOGS)/clock_tree_$${mode}_$$corner.log \
 	    scripts/check_clock_tree.tcl > /dev/null || status=1; \
 	  grep -E '^(check|PASS|FAIL|note|  |check_clock_tree)' $(LOGS)/clock_tree_$${mode}_$$corner.log; \
 	done; done; exit $$status
@@ -318,7 +320,7 @@ test-$(1): $(CHECK_DATABASE)
 	done
 	@echo "every bad case failed at its check"
 endef
-$(eval $(call case_test,clock_tree,CORNER=fast MODE=func,check_clock_tree.tcl))
+$(eval $(call case_test,clock_tree,CORNER=fast MODE=func SPEF=$(call CHECK_SPEF,fast),check_clock_tree.tcl))
 $(eval $(call case_test,hold_buffers,,check_hold_buffers.tcl))
 $(eval $(call case_test,signal_layers,,check_signal_layers.tcl))
 test-clock-tree: test-clock_tree

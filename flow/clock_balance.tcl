@@ -16,30 +16,37 @@ proc split_clock_net {net prefix} {
   set ys [lsort -real [lmap entry $loads {lindex $entry 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set loads [lsort -real -index $axis $loads]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set count 0
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
     set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-    while {[[block] findInst $prefix$::split_index] ne "NULL"} {
-      incr ::split_index
-    }
-    set buffer [odb::dbInst_create [block] $master $prefix$::split_index]
-    set branch [odb::dbNet_create [block] ${prefix}${::split_index}_net]
-    $branch setSigType CLOCK
-    $buffer setLocation [dbu $x] [dbu $y]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach entry $group {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $branch
-    }
+    clock_branch $net $prefix $group $x $y
     incr count
   }
   return $count
+}
+
+# Put a buf_16 at x y in um on a clock net and move a group of its loads, each an entry
+# that begins with the load pin, to the buffer's output
+proc clock_branch {net prefix group x y} {
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  while {[[block] findInst $prefix$::split_index] ne "NULL"} {
+    incr ::split_index
+  }
+  set buffer [odb::dbInst_create [block] $master $prefix$::split_index]
+  set branch [odb::dbNet_create [block] ${prefix}${::split_index}_net]
+  $branch setSigType CLOCK
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach entry $group {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  return $buffer
 }
 set split_index 0
 

@@ -153,7 +153,7 @@ proc clock_source {iterm} {
         return [list group $group $inverted]
       }
       {^sg13g2_slgcp_1$} { set iterm [$inst findITerm CLK] }
-      {^sg13g2_mux2_1$} { set iterm [$inst findITerm A1] }
+      {^sg13g2_mux2_[12]$} { set iterm [$inst findITerm A1] }
       {^sg13g2_(buf|dlygate)} { set iterm [$inst findITerm A] }
       {^sg13g2_inv} {
         set iterm [$inst findITerm A]
@@ -325,4 +325,44 @@ proc lead_around_block {} {
     }
   }
   puts "flow: $detours buffers lead nets around the SRAM block"
+}
+
+# Parity of inverters between a clock pin and its pad. The SCK multiplexer passes A0 in
+# func and A1 in the test modes, and clock gates pass their clock input.
+proc clock_inverted {pin_name mode} {
+  set inst [[block] findInst [file dirname $pin_name]]
+  set iterm [$inst findITerm [file tail $pin_name]]
+  set inverted 0
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      error "no driver behind $pin_name"
+    }
+    set inst [$driver getInst]
+    switch -regexp -- [[$inst getMaster] getName] {
+      {^sg13g2_IOPad} { return $inverted }
+      {^sg13g2_s?lgcp_1$} { set iterm [$inst findITerm CLK] }
+      {^sg13g2_mux2_[12]$} { set iterm [$inst findITerm [expr {$mode eq "func" ? "A0" : "A1"}]] }
+      {^sg13g2_(buf|dlygate)} { set iterm [$inst findITerm A] }
+      {^sg13g2_inv} {
+        set iterm [$inst findITerm A]
+        set inverted [expr {!$inverted}]
+      }
+      default { error "clock of $pin_name passes [$inst getName]" }
+    }
+  }
+  error "clock of $pin_name does not reach a pad"
+}
+
+# Insertion delay of a clock pin in ns and its clock, counted from the pad's edge that
+# clocks it. The pin must have exactly one clock.
+proc sink_latency {pin_name mode} {
+  set pin [get_pins $pin_name]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    error "$pin_name has [llength $clocks] clocks"
+  }
+  set clock [lindex $clocks 0]
+  set edge [lindex [$clock waveform] [clock_inverted $pin_name $mode]]
+  return [list [expr {[get_property $pin arrival_max_rise] - $edge * 1e9}] [get_name $clock]]
 }

@@ -57,32 +57,14 @@ proc split_far_clock_net {net prefix gap} {
     }
     incr index
   }
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set count 0
   set index 0
   foreach group $groups centre $centres {
-    if {$index == $nearest} {
-      incr index
-      continue
+    if {$index != $nearest} {
+      clock_branch $net $prefix $group {*}$centre
+      incr count
     }
     incr index
-    lassign $centre x y
-    while {[[block] findInst $prefix$::split_index] ne "NULL"} {
-      incr ::split_index
-    }
-    set buffer [odb::dbInst_create [block] $master $prefix$::split_index]
-    set branch [odb::dbNet_create [block] ${prefix}${::split_index}_net]
-    $branch setSigType CLOCK
-    $buffer setLocation [dbu $x] [dbu $y]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach entry $group {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    incr count
   }
   return $count
 }

@@ -16,7 +16,7 @@ write_spef $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE).spef
 set file [open $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE).spef]
 set text [read $file]
 close $file
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} {slow 1.12 typical 1 fast 0.88} {
   if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
     error "extract: the parasitics have no line *C_UNIT 1 PF"
   }
@@ -24,4 +24,4 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   puts -nonewline $file $scaled
   close $file
 }
-puts "extract: $::env(INPUT_STAGE).spef at nominal RC, slow at 1.12 and fast at 0.88 times its capacitance"
+puts "extract: $::env(INPUT_STAGE).spef at nominal RC, slow at 1.12, typical at 1 and fast at 0.88 times its capacitance"

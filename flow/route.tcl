@@ -13,16 +13,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 # macro's abstract has no antenna values, so those nets can break the rule in the GDS
 # while check_antennas passes. Inputs on tie cells are left out: each tie sits beside its
 # pin.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+source [file join [file dirname [info script]] antenna.tcl]
 set diodes 0
-proc add_diode {net location} {
-  set diode [odb::dbInst_create [block] $::diode_master "sram_diode$::diodes"]
-  lassign $location x y
-  $diode setLocation [dbu $x] [dbu $y]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr ::diodes
-}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   foreach iterm [$inst getITerms] {
@@ -31,12 +23,13 @@ foreach inst [[block] getInsts] {
     set driver [net_driver $net]
     if {[$iterm isInputSignal]} {
       if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-      set box [$iterm getBBox]
-      add_diode $net [list [um [$box xMin]] [um [$box yMin]]]
+      add_diode $net [pin_corner $iterm] sram_diode
+      incr diodes
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [$load getInst] ne $inst} {
-          add_diode $net [inst_center [$load getInst]]
+          add_diode $net [inst_center [$load getInst]] sram_diode
+          incr diodes
         }
       }
     }

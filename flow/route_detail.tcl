@@ -20,46 +20,16 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 # round moved enough cells to route 2,560 nets again, which had not ended after 20 minutes.
 set antenna_margin 0.7
 set antenna_rounds 3
-proc antenna_pins {report_file margin} {
-  set pins [dict create]
-  set pin ""
-  set ratio ""
-  set report [open $report_file]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^Net:} $line]} {
-      set pin ""
-    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-      set pin $name
-    } elseif {[regexp {^\s*(Partial|Cumulative) (side )?area ratio:\s+(\S+)\s*$} $line -> kind side ratio]} {
-      continue
-    } elseif {[regexp {^\s*Required ratio:\s+(\S+)} $line -> required]} {
-      if {$pin eq "" || $ratio eq ""} {
-        close $report
-        error "antenna report: a ratio outside a pin in $report_file: $line"
-      }
-      if {$required > 0 && $ratio > $margin * $required} {
-        dict set pins $pin 1
-      }
-      set ratio ""
-    } elseif {[string match *VIOLATED* $line] || [string match *ratio* $line]} {
-      close $report
-      error "antenna report: unread line in $report_file: $line"
-    }
-  }
-  close $report
-  return [dict keys $pins]
-}
+source [file join [file dirname [info script]] antenna.tcl]
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes_given [dict create]
-set diode_index 0
 set antenna_report $::env(FLOW_DIR_ABS)/antenna_global_verbose.rpt
 for {set round 1} {$round <= $antenna_rounds + 1} {incr round} {
   set nets_over [check_antennas -verbose -report_file $antenna_report]
-  set pins [antenna_pins $antenna_report $antenna_margin]
+  set pins [dict keys [antenna_pins $antenna_report $antenna_margin]]
   file delete $antenna_report
   set new_pins {}
   foreach pin $pins {
@@ -74,23 +44,8 @@ for {set round 1} {$round <= $antenna_rounds + 1} {incr round} {
   set new {}
   set new_iterms {}
   foreach pin $new_pins {
-    set split [string last / $pin]
-    set inst [[block] findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "route: the antenna report names no instance in $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "route: the antenna report names no connected pin in $pin"
-    }
-    while {[[block] findInst antenna_diode$diode_index] ne "NULL"} {
-      incr diode_index
-    }
-    set diode [odb::dbInst_create [block] $diode_master antenna_diode$diode_index]
-    set box [$iterm getBBox]
-    $diode setLocation [$box xMin] [$box yMin]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$iterm getNet]
+    set iterm [antenna_iterm $pin]
+    set diode [add_diode [$iterm getNet] [pin_corner $iterm] antenna_diode]
     dict set diodes_given $pin [$diode getName]
     lappend new $diode
     lappend new_iterms $iterm
@@ -132,8 +87,11 @@ check_antennas -report_file $::env(REPORTS_DIR_ABS)/antenna.rpt
 save_stage routed
 write_def $::env(FLOW_DIR_ABS)/routed.def
 
-# timing with extracted parasitics
+# Time on extracted parasitics, read back from SPEF because the timer does not see an
+# extraction made in its own session
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(FLOW_DIR_ABS)/routed_nominal.spef
+read_spef $::env(FLOW_DIR_ABS)/routed_nominal.spef
 puts "route: timing after detailed route"
 report_worst_slack -max
 report_worst_slack -min

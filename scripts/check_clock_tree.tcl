@@ -52,13 +52,21 @@ proc has_wires {} {
   return 0
 }
 
-# Extracted parasitics where the database is routed, else placement estimates.
+# Parasitics of the corner, as flow/extract.tcl writes them, where the database is routed,
+# else placement estimates. The timer does not see an extraction made in its own session:
+# on run F11's final database that view put the root registers 0.98 ns earlier than
+# sign-off's parasitics did.
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 if {[info exists ::env(SPEF)]} {
+  if {![file exists $::env(SPEF)]} {
+    puts "FAIL input: $::env(SPEF) does not exist"
+    exit 1
+  }
   puts "parasitics: $::env(SPEF)"
 } elseif {[has_wires]} {
-  puts "parasitics: extracted"
+  puts "FAIL input: the database is routed and SPEF names no parasitics"
+  exit 1
 } else {
   puts "parasitics: placement estimate"
 }
@@ -77,33 +85,6 @@ foreach inst [[block] getInsts] {
 }
 puts "sinks: [llength $sinks] clock pins"
 
-# Parity of inverters between a clock pin and its pad. The SCK multiplexer passes A0 in
-# func and A1 in the test modes, and clock gates pass their clock input.
-proc clock_inverted {pin_name mode} {
-  set inst [[block] findInst [file dirname $pin_name]]
-  set iterm [$inst findITerm [file tail $pin_name]]
-  set inverted 0
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set driver [net_driver [$iterm getNet]]
-    if {$driver eq "NULL"} {
-      error "no driver behind $pin_name"
-    }
-    set inst [$driver getInst]
-    switch -regexp -- [[$inst getMaster] getName] {
-      {^sg13g2_IOPad} { return $inverted }
-      {^sg13g2_s?lgcp_1$} { set iterm [$inst findITerm CLK] }
-      {^sg13g2_mux2_1$} { set iterm [$inst findITerm [expr {$mode eq "func" ? "A0" : "A1"}]] }
-      {^sg13g2_(buf|dlygate)} { set iterm [$inst findITerm A] }
-      {^sg13g2_inv} {
-        set iterm [$inst findITerm A]
-        set inverted [expr {!$inverted}]
-      }
-      default { error "clock of $pin_name passes [$inst getName]" }
-    }
-  }
-  error "clock of $pin_name does not reach a pad"
-}
-
 # insertion at every sink and skew of each pad's sinks, in one mode
 proc check_mode {mode} {
   global corner sinks
@@ -111,8 +92,6 @@ proc check_mode {mode} {
   read_sdc $::flow_root/constraints/botley_$mode.sdc
   if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
-  } elseif {[has_wires]} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   } else {
     estimate_parasitics -placement
   }
@@ -125,12 +104,8 @@ proc check_mode {mode} {
       lappend unclocked "$name ([llength $clocks] clocks)"
       continue
     }
-    set clock [lindex $clocks 0]
-    set clock_name [get_name $clock]
+    lassign [sink_latency $name $mode] latency clock_name
     set pad [expr {$clock_name eq "SCK" ? "SCK" : "FCLK"}]
-    set edges [$clock waveform]
-    set edge [lindex $edges [clock_inverted $name $mode]]
-    set latency [expr {[get_property $pin arrival_max_rise] - $edge * 1e9}]
     dict lappend latencies $pad [list $latency $name $clock_name]
   }
   report unclocked/$mode/$corner [expr {[llength $unclocked] == 0}] \

@@ -58,9 +58,9 @@ $(STAMPS)/place.sha: $(STAMPS)/gplace.sha FORCE
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@flow/stamp.sh $@ $< flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/detail_place.tcl $(COMMON) $(SDC)
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	@flow/stamp.sh $@ $< flow/route.tcl flow/route_detail.tcl $(COMMON) $(SDC)
+	@flow/stamp.sh $@ $< flow/route.tcl flow/route_detail.tcl flow/antenna.tcl $(COMMON) $(SDC)
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	@flow/stamp.sh $@ $< flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl $(COMMON) $(SDC) $(ECO_ROUNDS)
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/antenna.tcl $(COMMON) $(SDC) $(ECO_ROUNDS)
 $(STAMPS)/gds.sha: $(STAMPS)/eco.sha FORCE
 	@flow/stamp.sh $@ $< flow/gds.sh flow/fill.py $(COMMON)
 $(STAMPS)/timing.sha: $(STAMPS)/place.sha FORCE

@@ -10,6 +10,8 @@ DESIGN_FILES ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(
 
 BUILD ?= build
 NUM_CORES ?= 8
+CORNERS := slow typical fast
+MODES := func shift capture
 FLOW_HOME ?= /opt/orfs/flow
 
 FLOW_DIR := $(BUILD)/flow
@@ -180,8 +182,28 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	echo "stage: eco done in $$(( $$(date +%s) - start )) s"
 eco: $(FLOW_DIR)/final.odb
 
+# Timing of the final database in every mode and corner on its extracted parasitics, each
+# in a session of its own, which fails the ECO when any of them misses. The rounds alternate
+# between func and shift, and in runs F8 to F11 the last round decided which mode was left
+# short.
+ECO_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode):$(corner)))
+$(REPORTS)/eco_check.txt: $(FLOW_DIR)/final.spef flow/eco_check.tcl $(SRAM_LIBS)
+	@mkdir -p $(REPORTS) $(LOGS)
+	@echo "stage: eco check"
+	@rm -f $(REPORTS)/eco_check_*.txt
+	@status=0; \
+	printf '%s\n' $(ECO_CHECKS) | xargs -P 3 -I{} sh -c 'entry={}; MODE=$${entry%:*} CORNER=$${entry#*:} \
+	  openroad -no_init -no_splash -threads 2 -exit -log $(LOGS)/eco_check_$${entry%:*}_$${entry#*:}.log flow/eco_check.tcl \
+	  > /dev/null' || status=1; \
+	for entry in $(ECO_CHECKS); do \
+	  cat $(REPORTS)/eco_check_$${entry%:*}_$${entry#*:}.txt || status=1; \
+	done > $@.new; \
+	cat $@.new; \
+	if [ $$status -ne 0 ]; then echo "eco check: a mode or corner misses or could not be timed"; exit 1; fi; \
+	mv $@.new $@
+
 # stream, seal ring and metal fill
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STAMPS)/gds.sha
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(REPORTS)/eco_check.txt $(STAMPS)/gds.sha
 	@echo "stage: gds"
 	@start=$$(date +%s); \
 	flow/gds.sh > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }; \
@@ -279,8 +301,6 @@ test-ci-checks: $(FLOW_DIR)/gplace.odb
 	@echo "every bad case failed at its check"
 
 # clock tree check of the final database, one session for each corner and mode
-CORNERS := slow typical fast
-MODES := func shift capture
 CHECK_DATABASE ?= $(FLOW_DIR)/final.odb
 CHECK_SPEF = $(basename $(CHECK_DATABASE))_$(1).spef
 check-clock-tree: $(CHECK_DATABASE) $(call CHECK_SPEF,slow)

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] antenna.tcl]
 
 # Split a leaf clock net whose sinks lie in groups far apart: each group but the one nearest
 # the driver gets a buf_16 at its middle. The tree builder put 4 sinks 1.1 mm apart on one
@@ -156,41 +157,10 @@ puts "eco: $far_splits buffers split leaf clock nets whose sinks lie over 200 um
 # 100 nets over the ratio after its route. The round routes their nets again.
 set antenna_report $::env(REPORTS_DIR_ABS)/eco_${round}_${mode}_antenna_before.rpt
 check_antennas -verbose -report_file $antenna_report
-set report [open $antenna_report]
-set pin ""
-set over [dict create]
-while {[gets $report line] >= 0} {
-  if {[regexp {^Net: } $line]} {
-    set pin ""
-  } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-    set pin $name
-  } elseif {[string match *VIOLATED* $line]} {
-    if {$pin eq ""} {
-      error "eco: a violation outside a pin in $antenna_report: $line"
-    }
-    dict set over $pin 1
-  } elseif {![regexp {^\s*$|^\s*Layer: |^\s*(Partial|Cumulative) (side )?area ratio: |^\s*Required ratio: } $line]} {
-    error "eco: unread line in $antenna_report: $line"
-  }
-}
-close $report
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_index 0
-foreach name [dict keys $over] {
-  set split [string last / $name]
-  set inst [[block] findInst [string range $name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: the antenna report names no instance in $name"
-  }
-  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-  while {[[block] findInst antenna_diode$diode_index] ne "NULL"} {
-    incr diode_index
-  }
-  set diode [odb::dbInst_create [block] $diode_master antenna_diode$diode_index]
-  set box [$iterm getBBox]
-  $diode setLocation [$box xMin] [$box yMin]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect [$iterm getNet]
+set over [antenna_pins $antenna_report 1.0]
+dict for {name ratio} $over {
+  set iterm [antenna_iterm $name]
+  add_diode [$iterm getNet] [pin_corner $iterm] antenna_diode
 }
 puts "eco: [dict size $over] gate pins over the antenna ratio get a diode"
 
@@ -221,6 +191,146 @@ array unset ::spans
 lassign [span $::root] earliest latest
 puts [format "eco: %d delay cells, FCLK sinks from %.3f to %.3f ns (new nets without wire)" $::delay_cells $earliest $latest]
 }
+
+# Nets whose pins change without an instance moving, to be routed again
+set rerouted {}
+
+# Take a buffer out of its net: its loads move to its input net
+proc bypass_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  lappend ::rerouted [$in_net getName]
+}
+
+# Trim the SCK tree in the test modes. There the SCK flip-flops ride on group 3 behind the
+# SCK multiplexer and two trunk buffers, and the falling-edge ones count from the FCLK pad's
+# fall, 0.7 ns slower than its rise at the slow corner: shift_out[12] came to 3.565 ns in run
+# F11, against 3.5. The multiplexer gets the mux2_2 (48 ps less), and a flip-flop still over
+# insertion_trim loses the func balancing delay cells on its own path, nearest the flip-flop
+# first. The SCK skew in func has no limit.
+set insertion_trim [expr {$clock_insertion_limit - 0.1}]
+if {$mode ne "func"} {
+  set mux [[block] findInst u_core/u_spi/u_sck_mux/u_cell]
+  if {[[$mux getMaster] getName] eq "sg13g2_mux2_1"} {
+    replace_cell [get_cells u_core/u_spi/u_sck_mux/u_cell] sg13g2_mux2_2
+    puts "eco: SCK multiplexer resized to sg13g2_mux2_2"
+  }
+  set late {}
+  foreach inst [[block] getInsts] {
+    if {[is_flop $inst] && [string match u_core/u_spi/* [$inst getName]]} {
+      set latency [lindex [sink_latency [$inst getName]/CLK $mode] 0]
+      if {$latency > $insertion_trim} {
+        lappend late [list $inst $latency]
+      }
+    }
+  }
+  set trimmed 0
+  foreach entry [lsort -real -decreasing -index 1 $late] {
+    lassign $entry inst latency
+    set excess [expr {[lindex [sink_latency [$inst getName]/CLK $mode] 0] - $insertion_trim}]
+    set iterm [$inst findITerm CLK]
+    while {$excess > 0} {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "NULL" || [$driver getInst] eq $mux} break
+      set cell [$driver getInst]
+      if {[string match *clock_delay* [$cell getName]]} {
+        set name [$cell getName]
+        set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        bypass_buffer $cell
+        set excess [expr {$excess - $delay}]
+        incr trimmed
+        continue
+      }
+      set iterm [$cell findITerm A]
+    }
+  }
+  puts "eco: [llength $late] SCK flip-flops over $insertion_trim ns in $mode, $trimmed delay cells taken out"
+}
+
+# Speed up the slow stages of the setup paths within 1 ns of failing in func. The limit
+# loop closes in one cycle, and in run F11 its OR tree ran at transitions up to 2.29 ns
+# (channel 20's limit_flag into an sg13g2_nor4_2 with 175 fF) and its placement buffers at
+# 0.95 ns. A driver whose load pins on such a path see more than 0.6 ns is made a buf_8
+# or inv_8 where it is a smaller buffer or inverter, and gets a buf_8 after it otherwise.
+if {$mode eq "func"} {
+  set slow_pins {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 1.0] {
+    foreach point [get_property $end points] {
+      lappend slow_pins [get_full_name [get_property $point pin]]
+    }
+  }
+  set drivers [dict create]
+  foreach name [lsort -unique $slow_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin slew_max] <= 0.6} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [is_clock_net $net]} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(IOPad|tie)} $master] || $master eq $sram_master} continue
+    dict set drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] $master
+  }
+  set resized 0
+  set buffered 0
+  dict for {name master} $drivers {
+    set inst [file dirname $name]
+    if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+      replace_cell [get_cells $inst] sg13g2_buf_8
+      incr resized
+    } elseif {[regexp {^sg13g2_inv_(1|2|4)$} $master]} {
+      replace_cell [get_cells $inst] sg13g2_inv_8
+      incr resized
+    } elseif {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $name]] \
+        -location [inst_center [$iterm getInst]] -buffer_name stage_buffer -net_name stage_net
+      incr buffered
+    }
+  }
+  puts "eco: [dict size $drivers] slow drivers on setup paths within 1 ns, $resized resized, $buffered buffered"
+}
+
+# Mend hold on the extracted view. repair_timing judges the nets from placement estimates
+# and read the SPI_MOSI path to u_spi/is_read at +0.166 ns without a change, where the
+# extracted view and sign-off read -0.273 ns (run F11, shift). Every endpoint under the
+# margin whose setup slack can take it gets a delay cell at its pin, up to three passes.
+set hold_margin 0.05
+set hold_cells 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set short {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    if {[$end check_role] eq "hold" && ![[$end pin] is_top_level_port]} {
+      lappend short [list [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]]
+    }
+  }
+  if {[llength $short] == 0} break
+  foreach entry $short {
+    lassign $entry name slack
+    set need [expr {$hold_margin - $slack}]
+    set cell [expr {$need > 0.2 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup < 1.5} {
+      puts [format "eco: hold %.3f ns at %s left, setup slack %.3f ns" $slack $name $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [pin_corner $iterm] \
+      -buffer_name hold_eco -net_name hold_eco_net
+    incr hold_cells
+  }
+  puts "eco: hold pass $pass, [llength $short] endpoints under $hold_margin ns"
+}
+puts "eco: $hold_cells delay cells for hold on the extracted view"
 
 # Nets that the resizer changes lose their extracted parasitics. With no estimate behind
 # them they fell back to wire-load models (EST-0027), which read a detour of 632 fF round the
@@ -266,6 +376,28 @@ while {[gets $report line] >= 0} {
 close $report
 puts "eco: $buffered drivers over their capacitance limit buffered"
 
+# Buffer every load pin whose extracted slew is over its limit, beside the pin. Bank 2's
+# A_DIN[6] (limit 0.5952 ns) read 0.6175 ns at the slow corner in run F11.
+set report_file $::env(REPORTS_DIR_ABS)/eco_${round}_${mode}_slew.rpt
+report_check_types -max_slew -violators -digits 4 > $report_file
+set report [open $report_file]
+set slew_buffers 0
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+    error "eco: unread line in $report_file: $line"
+  }
+  set pin [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]
+      || [[$iterm getNet] getSigType] eq "CLOCK" || ![$iterm isInputSignal]} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [pin_corner $iterm] \
+    -buffer_name slew_buffer -net_name slew_net
+  incr slew_buffers
+}
+close $report
+puts "eco: $slew_buffers load pins over their slew limit buffered"
+
 # Slew, capacitance and fanout first: the nets led round the SRAM block broke them after
 # the route (410 slew and 135 capacitance misses at the slow corner in run S2)
 repair_design
@@ -310,6 +442,12 @@ foreach inst [[block] getInsts] {
     }
   }
 }
+foreach name $rerouted {
+  set net [[block] findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -321,6 +459,43 @@ global_route -end_incremental -allow_congestion
 
 # Route the changed nets
 detailed_route -droute_end_iter 20 -output_drc $::env(REPORTS_DIR_ABS)/eco_${round}_${mode}_drc.rpt -verbose 1
+
+# Diodes where the new routes put a gate pin over the antenna ratio, then route their nets
+# again. In run F11 the last round's diode went in on net21410 and its route put net21413
+# over the ratio (497.77 against 200), which no round saw.
+for {set repeat 1} {$repeat <= 2} {incr repeat} {
+  set antenna_report $::env(REPORTS_DIR_ABS)/eco_${round}_${mode}_antenna_after$repeat.rpt
+  check_antennas -verbose -report_file $antenna_report
+  set over [antenna_pins $antenna_report 1.0]
+  puts "eco: [dict size $over] gate pins over the antenna ratio after the route ($repeat)"
+  if {[dict size $over] == 0} break
+  global_route -start_incremental -allow_congestion
+  set diodes {}
+  dict for {name ratio} $over {
+    set iterm [antenna_iterm $name]
+    lappend diodes [add_diode [$iterm getNet] [pin_corner $iterm] antenna_diode]
+  }
+  global_connect
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach diode $diodes {
+    set wire [[[$diode findITerm A] getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -droute_end_iter 20 -output_drc $::env(REPORTS_DIR_ABS)/eco_${round}_${mode}_drc_antenna$repeat.rpt -verbose 1
+}
 
 # Fill and reconnect the supplies
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

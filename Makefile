@@ -39,7 +39,7 @@ SDC := $(wildcard constraints/*.sdc)
 .PHONY: ci picture synth units floorplan scan pdn gplace place timing check-floorplan test-check-floorplan ci-place test-ci-checks clean FORCE \
 	cts route eco gds signoff timing-final handoff own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
 	check-scan-enable check-four-state check-scan-shift check-tm2-spacing check-ir-shift test-fill \
-	check-signal-layers test-signal-layers picture-route
+	check-signal-layers test-signal-layers picture-route pins
 FORCE:
 
 # stamps of stage inputs, rewritten only when their content changes
@@ -233,6 +233,14 @@ handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef $(SRAM_LIBS)
 	VIEW=layout HANDOFF_DIR=$(abspath $(HANDOFF)) $(OPENROAD) -log $(LOGS)/handoff_layout.log flow/handoff.tcl > /dev/null \
 	  || { tail -20 $(LOGS)/handoff_layout.log; exit 1; }
 	ls -l $(HANDOFF)
+
+# pin list of the final database, every pad in ring order
+PIN_LIST ?= doc/pins.rst
+pins: $(FLOW_DIR)/final.odb
+	@mkdir -p $(LOGS)
+	DATABASE=$(FLOW_DIR)/final.odb PIN_LIST=$(PIN_LIST) $(OPENROAD) -log $(LOGS)/pin_list.log scripts/pin_list.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/pin_list.log; exit 1; }
+	@grep '^pin_list' $(LOGS)/pin_list.log
 
 # floorplan, pad ring and scan check of the placed database
 check-floorplan: $(FLOW_DIR)/place.odb

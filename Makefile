@@ -242,7 +242,7 @@ pins: $(FLOW_DIR)/final.odb
 	  || { tail -20 $(LOGS)/pin_list.log; exit 1; }
 	@grep '^pin_list' $(LOGS)/pin_list.log
 
-# floorplan, pad ring and scan check of the placed database
+# floorplan, pad ring, pin list and scan check of the placed database
 check-floorplan: $(FLOW_DIR)/place.odb
 	DATABASE=$(FLOW_DIR)/place.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 

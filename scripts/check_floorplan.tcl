@@ -2,6 +2,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/common.tcl
+source $root/scripts/pad_ring.tcl
 
 set failures 0
 proc report {name ok detail} {
@@ -30,6 +31,7 @@ foreach file [list $database $floorplan_database] {
   }
 }
 read_db $database
+set pin_list $root/doc/pins.rst
 
 # a bad case may change the settings or the database here
 if {[info exists ::env(CASE)]} {
@@ -138,15 +140,6 @@ run_check keepouts {
 }
 
 run_check pads {
-  proc pad_edge {inst} {
-    set box [$inst getBBox]
-    set core [[block] getCoreArea]
-    if {[$box yMax] <= [$core yMin]} { return south }
-    if {[$box yMin] >= [$core yMax]} { return north }
-    if {[$box xMax] <= [$core xMin]} { return west }
-    if {[$box xMin] >= [$core xMax]} { return east }
-    return inside
-  }
   foreach edge $pad_order {
     set positions {}
     set names {}
@@ -175,6 +168,58 @@ run_check pads {
     set supplied [expr {[dict exists $kinds Vdd] && [dict exists $kinds Vss] && [dict exists $kinds IOVdd] && [dict exists $kinds IOVss]}]
     report supplies_$edge $supplied "supply pads: $kinds"
   }
+}
+
+# The pin list is written from the final database, and every field in it is fixed at the
+# floorplan, so it must match the placed databases as well.
+run_check pin_list {
+  if {![file exists $pin_list]} {
+    error "$pin_list does not exist"
+  }
+  set listed [read_pin_list $pin_list]
+  set ring [pad_ring]
+  set numbers {}
+  foreach row $listed {
+    lappend numbers [lindex $row 0]
+  }
+  set expected {}
+  for {set index 1} {$index <= [llength $ring]} {incr index} {
+    lappend expected $index
+  }
+  report pin_list_pads [expr {$numbers eq $expected}] \
+    "[llength $listed] pads listed, [llength $ring] in the database[expr {$numbers eq $expected ? "" : ", pads not numbered 1 to [llength $ring] in turn"}]"
+
+  # compare pad by pad
+  set wrong [dict create order {} cells {} positions {} ports {}]
+  foreach row $listed pad $ring {
+    if {$row eq "" || $pad eq ""} continue
+    lassign $row number edge net cell direction x y use
+    lassign $pad found_edge found_net found_cell found_direction found_x found_y found_use
+    if {$edge ne $found_edge || $net ne $found_net} {
+      dict lappend wrong order "pad $number $net on the $edge edge, $found_net on the $found_edge edge in the database"
+    }
+    if {$cell ne $found_cell} {
+      dict lappend wrong cells "pad $number $cell, $found_cell in the database"
+    }
+    if {abs($x - $found_x) > 0.005 || abs($y - $found_y) > 0.005} {
+      dict lappend wrong positions [format "pad %d at (%s, %s), (%.2f, %.2f) in the database" $number $x $y $found_x $found_y]
+    }
+    if {$direction ne $found_direction || $use ne $found_use} {
+      dict lappend wrong ports "pad $number $direction '$use', $found_direction '$found_use' in the database"
+    }
+  }
+  foreach {name label} {order "net and edge" cells cell positions "bond pad position" ports "direction and test use"} {
+    set differing [dict get $wrong $name]
+    report pin_list_$name [expr {![llength $differing]}] \
+      [expr {[llength $differing] ? "[llength $differing] [expr {[llength $differing] == 1 ? "pad differs" : "pads differ"}] in $label: [join [lrange $differing 0 4] {; }]" : "every pad agrees in $label"}]
+  }
+
+  # The text must be what the generator writes now, so that the counts and notes are current.
+  set channel [open $pin_list]
+  set text [read $channel]
+  close $channel
+  set current [expr {$text eq [pin_list_text $ring]}]
+  report pin_list_text $current "[file tail $pin_list] [expr {$current ? "is" : "is not"}] as scripts/pin_list.tcl writes it from this database"
 }
 
 run_check port_registers {

@@ -217,3 +217,32 @@ proc table_row {fields widths} {
   }
   return [string trimright [join $cells "  "]]
 }
+
+# Rows of a written pin list, as {number edge net cell direction x y use}. Every line
+# between the header and the closing border must be a pad row, or the list is refused.
+proc read_pin_list {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set borders {}
+  set index 0
+  foreach line $lines {
+    if {[regexp {^=+( +=+)+$} $line]} {
+      lappend borders $index
+    }
+    incr index
+  }
+  if {[llength $borders] != 3} {
+    error "$file has [llength $borders] table borders, expected 3"
+  }
+  set rows {}
+  for {set index [expr {[lindex $borders 1] + 1}]} {$index < [lindex $borders 2]} {incr index} {
+    set line [lindex $lines $index]
+    set pattern {^(\d+) +(south|east|north|west) +(\S+) +(sg13g2_\S+) +(in|out|inout|power|ground) +(-?\d+\.\d+) +(-?\d+\.\d+)(?: +(\S+))?$}
+    if {![regexp $pattern $line -> number edge net cell direction x y use]} {
+      error "line [expr {$index + 1}] of $file is not a pad row: '$line'"
+    }
+    lappend rows [list $number $edge $net $cell $direction $x $y $use]
+  }
+  return $rows
+}

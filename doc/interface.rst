@@ -65,6 +65,8 @@ Pins
      - in
      - Mode select: func 0 and 0, shift 1 and 1, capture 1 and 0. Hold both low in normal operation.
 
+The Botley pin list gives the pad number, pad cell and bond pad position of every pin and supply.
+
 FREEZE, IRQ, ARMED and TRIGGERED come from registers clocked by FCLK and reach the pad within 12 ns of the FCLK
 edge at the pad. Sample them on the second rising FCLK edge after the edge that loads them, or later. The ARMED
 and TRIGGERED registers load one edge after the state they show changes, except that ARMED falls at the edge where

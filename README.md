@@ -101,6 +101,8 @@ coverage, mutants, equivalence and gate-level simulation pass on the new RTL (S1
 
 - `doc/plan.rst`: the design plan (units, pipeline, memory, clocks, resets, scan, floorplan, power, budgets).
 - `doc/interface.rst`: pins, resets, SPI, registers, capture, records and memory, as the testbench checks them.
+- `doc/pins.rst`: the pin list, every pad in ring order with its net, cell, bond pad centre and test-mode use,
+  written from the final database by `make pins`.
 - `doc/design_review.rst`: faults found in the plan and the test or run that covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
 
@@ -119,10 +121,11 @@ flow is copied into the repository.
 | `make place` | Synthesis and the project's stages through detailed placement (`build/flow/place.odb`) |
 | `make timing` | Slow-corner timing of the placed database in func, shift and capture |
 | `make units` | Synthesized cells per unit |
-| `make check-floorplan` | Floorplan, pad ring, macro, keep-out, port register and scan chain check |
+| `make check-floorplan` | Floorplan, pad ring, pin list, macro, keep-out, port register and scan chain check |
 | `make picture` | The layout picture in runs/pictures |
 | `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds), and GDS stages |
 | `make timing-final` | Slow-corner timing of the final database in every mode on its own extraction |
+| `make pins` | The pin list in doc/pins.rst, from the final database |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |
 | `make own-checks` | The project's own checks on the final database (clock tree, hold buffers, signal layers, scan shift, four-state, TopMetal2 spacing, shift-load IR drop, floorplan) |
 | `make signoff` | Every stage from a clean checkout, `signoff run signoff/botley.toml`, then the project's own checks |

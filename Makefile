@@ -41,7 +41,7 @@ SDC := $(wildcard constraints/*.sdc)
 .PHONY: ci picture synth units floorplan scan pdn gplace place timing check-floorplan test-check-floorplan ci-place test-ci-checks clean FORCE \
 	cts route eco gds signoff timing-final handoff own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
 	check-scan-enable check-four-state check-scan-shift check-tm2-spacing check-ir-shift test-fill \
-	check-signal-layers test-signal-layers picture-route
+	check-signal-layers test-signal-layers picture-route pins
 FORCE:
 
 # stamps of stage inputs, rewritten only when their content changes
@@ -257,7 +257,15 @@ handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef $(SRAM_LIBS)
 	  || { tail -20 $(LOGS)/handoff_layout.log; exit 1; }
 	ls -l $(HANDOFF)
 
-# floorplan, pad ring and scan check of the placed database
+# pin list of the final database, every pad in ring order
+PIN_LIST ?= doc/pins.rst
+pins: $(FLOW_DIR)/final.odb
+	@mkdir -p $(LOGS)
+	DATABASE=$(FLOW_DIR)/final.odb PIN_LIST=$(PIN_LIST) $(OPENROAD) -log $(LOGS)/pin_list.log scripts/pin_list.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/pin_list.log; exit 1; }
+	@grep '^pin_list' $(LOGS)/pin_list.log
+
+# floorplan, pad ring, pin list and scan check of the placed database
 check-floorplan: $(FLOW_DIR)/place.odb
 	DATABASE=$(FLOW_DIR)/place.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 

@@ -37,8 +37,10 @@ if {[info exists ::env(VIEW)] && $::env(VIEW) eq "eco"} {
       puts "eco view: $mode $view_corner [string trim [sta::redirect_string_end]]"
     }
   }
-  lassign [span [pad_core_net [port_pad FCLK]]] earliest latest
-  puts [format "eco view: %s balancer span of the FCLK sinks %.3f to %.3f ns" $mode $earliest $latest]
+  if {$mode eq "func"} {
+    lassign [span [pad_core_net [port_pad FCLK]]] earliest latest
+    puts [format "eco view: %s balancer span of the FCLK sinks %.3f to %.3f ns" $mode $earliest $latest]
+  }
   exit 0
 }
 

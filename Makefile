@@ -39,7 +39,7 @@ SDC := $(wildcard constraints/*.sdc)
 .PHONY: ci picture synth units floorplan scan pdn gplace place timing check-floorplan test-check-floorplan ci-place test-ci-checks clean FORCE \
 	cts route eco gds signoff timing-final handoff own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
 	check-scan-enable check-four-state check-scan-shift check-tm2-spacing check-ir-shift test-fill \
-	check-signal-layers test-signal-layers picture-route
+	check-signal-layers test-signal-layers picture-route check-handoff test-handoff
 FORCE:
 
 # stamps of stage inputs, rewritten only when their content changes
@@ -233,6 +233,42 @@ handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef $(SRAM_LIBS)
 	VIEW=layout HANDOFF_DIR=$(abspath $(HANDOFF)) $(OPENROAD) -log $(LOGS)/handoff_layout.log flow/handoff.tcl > /dev/null \
 	  || { tail -20 $(LOGS)/handoff_layout.log; exit 1; }
 	ls -l $(HANDOFF)
+
+# hand-off views against the database that they were written from: the Liberty's port
+# timing on sign-off's parasitics with one corner in each session, LEF pins and size, SPEF
+# nets, netlist and GDS instances, and each mode's SDC read back
+HANDOFF_VIEWS ?= $(HANDOFF)
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/botley/parasitics
+HANDOFF_CHECK := $(BUILD)/handoff_check
+check-handoff: $(SRAM_LIBS)
+	@mkdir -p $(HANDOFF_CHECK)
+	$(PYTHON_EXE) scripts/check_handoff.py --database $(CHECK_DATABASE) --views $(HANDOFF_VIEWS) \
+	  --parasitics $(SIGNOFF_PARASITICS) --out $(HANDOFF_CHECK) | tee $(HANDOFF_CHECK)/check.txt
+
+# The check must fail on each kept bad set of views, at the check that the case names, and
+# pass that check on the views themselves. The database figures of the last check-handoff
+# are used again.
+test-handoff: $(SRAM_LIBS)
+	@test -f $(HANDOFF_CHECK)/check.txt || { echo "case: no $(HANDOFF_CHECK)/check.txt, run make check-handoff first"; exit 1; }
+	@for case in tests/cases/handoff/*.sh; do \
+	  name=$$(basename $$case .sh); \
+	  expected=$$(sed -n 's/^# fails: //p' $$case); \
+	  work=$(BUILD)/handoff_cases/$$name; \
+	  echo "case: $$name, expected to fail $$expected"; \
+	  test -n "$$expected" || { echo "case: $$name names no failing check"; exit 1; }; \
+	  if grep -q "^FAIL $$expected:" $(HANDOFF_CHECK)/check.txt; then \
+	    echo "case: the views themselves fail $$expected, so $$name shows nothing"; exit 1; \
+	  fi; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  bash $$case $(HANDOFF_VIEWS) $$work/views || { echo "case: $$name made no views"; exit 1; }; \
+	  if $(PYTHON_EXE) scripts/check_handoff.py --database $(CHECK_DATABASE) --views $$work/views \
+	    --parasitics $(SIGNOFF_PARASITICS) --out $$work --figures $(HANDOFF_CHECK) > $$work/check.txt; then \
+	    echo "case: $$name passed but must fail"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$work/check.txt; \
+	  grep -q "^FAIL $$expected:" $$work/check.txt || { echo "case: $$name did not fail $$expected"; exit 1; }; \
+	done
+	@echo "every bad case failed at its check"
 
 # floorplan, pad ring and scan check of the placed database
 check-floorplan: $(FLOW_DIR)/place.odb

@@ -20,11 +20,13 @@ VIEWS = (['botley.gds', 'botley.lef', 'botley.v', 'botley.spef']
 # The model is written by the same timer, and sign-off extracts the same routed database with
 # the same rules and RC corner scaling, so model and database agree to the Liberty's five
 # decimals and the linear reading of the output tables at the board load (run F11: within
-# 0.1 ps). 10 ps leaves room for those and is a fifth of the 50 ps hold uncertainty, so a
-# model that passes takes no more than that from any hold margin, while a model written from
-# another database or corner misses by hundreds of picoseconds.
+# 0.01 ps). 10 ps leaves room for those and is a fifth of the 50 ps hold uncertainty, so a
+# model that passes takes little from any hold margin. A model written with another corner's
+# delays misses by nanoseconds on the outputs.
 TOLERANCE = 0.010
-# The flow's nominal extraction must carry the same capacitance as sign-off's typical one.
+# The flow's nominal extraction must carry sign-off's typical capacitance. 1% of it moves a wire
+# delay by about 1%, which stays inside the timing tolerance on the port paths, whose wires
+# take well under 1 ns.
 CAPACITANCE_TOLERANCE = 0.01
 
 results = []

@@ -1,0 +1,392 @@
+Botley integration notes
+========================
+
+Botley is a 32-channel fail capture memory in IHP SG13G2, delivered as a die of its own, 2971.08 um square, with
+90 pads, a seal ring and fill. It takes one fail vector per FCLK cycle at 100 MHz from the tester's fail bus, and you
+configure it and read its results over SPI. What the pins and registers do is specified in Botley interface.
+
+The figures come from run F11, the run of record, and from its sign-off S11, as each table or sentence names them.
+The design is not signed off yet (see Sign-off status), and the figures will be replaced from the next run of
+record.
+
+Pads and supplies
+-----------------
+
+Every pad position, pad cell and bond pad is listed in Botley pins. There are 70 signal pads and 20 supply pads,
+and every edge carries core supply pads, so you can feed VDD and VSS from all four sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signal pads
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+   * - South
+     - 21 (FCLK first, at the southwest corner, FB_VALID, FB_TRIG, FB_DATA[17:0])
+     - 2
+     - 1
+     - 1
+     - 1
+   * - West
+     - 21 (FB_DATA[31:18], FB_ADDR[6:0])
+     - 1
+     - 2
+     - 1
+     - 1
+   * - North
+     - 19 (FB_ADDR[23:7], TEST_MODE, SCAN_EN)
+     - 2
+     - 1
+     - 1
+     - 1
+   * - East
+     - 9 (RST_N, SCK, SPI_CS_N, SPI_MOSI, SPI_MISO, FREEZE, IRQ, ARMED, TRIGGERED)
+     - 1
+     - 2
+     - 1
+     - 1
+   * - Total
+     - 70
+     - 6
+     - 6
+     - 4
+     - 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Pad cell
+     - Nominal
+     - Timed at
+   * - VDD, VSS (core)
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - 1.20 V
+     - 1.08 V at 125 C (slow), 1.32 V at -40 C (fast)
+   * - IOVDD, IOVSS (pad ring)
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - 3.3 V
+     - 3.0 V (slow), 3.6 V (fast)
+
+The 65 inputs use sg13g2_IOPadIn and the 5 outputs sg13g2_IOPadOut16mA (run F11).
+
+Clocks
+------
+
+FCLK runs at 100 MHz and is forwarded by the tester with the fail bus. The chip times every fail bus input, every
+status output and the test-mode scan pins against the rising FCLK edge at its own FCLK pad, so route FCLK and the
+fail bus with matched delays on the card. What the chip needs at its pads is given under Port timing.
+
+SCK may run at up to 12.5 MHz (80 ns period) with any phase against FCLK, in SPI mode 0. A slower SCK is allowed.
+FCLK must run while you use SPI, because the FCLK side performs every access.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Notes
+   * - RST_N low
+     - 4 FCLK cycles (40 ns), with FCLK running
+     - Asserted asynchronously and released through a synchronizer. Start the first SPI transaction at least 3 FCLK
+       cycles after RST_N rises. You can present vectors from the first FCLK edge after the release, but none is
+       accepted until a capture is armed.
+   * - SPI_CS_N high
+     - 80 ns (one SCK period)
+     - Clears the SPI bit counter, the shift registers and the transaction state. Back-to-back transactions need
+       no longer gap.
+
+In the test modes RST_N clears every register directly. The constraints time it like a fail bus input launched at
+the FCLK edge (input delay 0 ns), reaching every register within one FCLK period, so change RST_N right after an
+FCLK edge there (recovery slack +0.737 ns at the slow corner in shift and capture, S11). SPI_CS_N does not clear
+the SPI target in the test modes, so begin each test-mode transaction with RST_N.
+
+Port timing
+-----------
+
+The constraints time each port against its clock at the pad with 5% derate, 0.3 ns setup uncertainty and 0.05 ns
+hold uncertainty. The table gives the budget of each port group and its worst sign-off slack over the three
+corners in func mode (S11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference edge at the pad
+     - Budget
+     - Worst setup slack
+     - Worst hold slack
+   * - FB_DATA, FB_ADDR, FB_VALID, FB_TRIG
+     - Rising FCLK
+     - Input valid from 1.0 ns to 4.5 ns after the edge
+     - +3.996 ns (FB_ADDR[1], slow)
+     - +0.293 ns (FB_DATA[19], slow)
+   * - SPI_MOSI
+     - Falling SCK, sampled on the rising edge
+     - Input valid from 0 ns to 32 ns after the falling edge
+     - +5.804 ns (slow)
+     - +39.953 ns (fast)
+   * - SPI_CS_N
+     - Falling SCK
+     - As SPI_MOSI, into the asynchronous clears of the SPI target
+     - +3.758 ns recovery (slow)
+     - +0.476 ns removal (fast)
+   * - SPI_MISO
+     - Falling SCK launches, rising edge samples
+     - Output delay 30 ns
+     - +2.023 ns (slow)
+     - +42.506 ns (fast)
+   * - FREEZE, IRQ, ARMED, TRIGGERED
+     - Rising FCLK
+     - Output within 12 ns of the edge
+     - +1.994 ns (TRIGGERED, slow)
+     - +2.874 ns (FREEZE, fast)
+
+Taken back to the pads, those slacks mean the following, uncertainty and derate included (S11):
+
+* Hold each fail bus input stable from 1.50 ns before to 0.71 ns after the rising FCLK edge that samples it.
+* SPI_MOSI must be valid 2.20 ns before the rising SCK edge, and it may change from the falling edge on.
+* SPI_MISO changes between 2.56 ns (fast) and 7.68 ns (slow) after the falling SCK edge.
+* FREEZE, IRQ, ARMED and TRIGGERED change no earlier than 2.92 ns (fast) and settle no later than 9.71 ns (slow)
+  after the FCLK edge that loads their registers. Sample them on the second rising FCLK edge after that edge, or
+  later. With that rule FREEZE is sampled high at most 8 FCLK edges after the edge that sampled the vector that
+  crossed a limit (7 in zero-delay simulation, bench run workload).
+
+Board loads
+-----------
+
+Every output is timed into 10 pF, the load of the tester's pin electronics. That is above the output pad's own
+Liberty limits (2.1 pF and 1.2 ns) but inside its delay tables, which reach 30 pF, and sign-off lists the five
+output pads as exceptions for this reason. At 10 pF the output edges (20% to 80%) take 3.75 ns rising and 3.55 ns
+falling at the slow corner, and 1.73 ns and 1.61 ns at the fast corner (hand-off Liberty, run F11).
+
+No load is put on the inputs. They are timed as driven by an sg13g2_buf_4 into the pad, which presents 0.244 pF
+(slow corner). Drive them with edges of that order, because a slow edge adds its delay to the pad's and comes
+out of the fail bus window.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - TEST_MODE
+     - SCAN_EN
+     - Clocks inside the chip
+   * - func
+     - 0
+     - 0
+     - FCLK on every flip-flop, SCK on the SPI target
+   * - shift
+     - 1
+     - 1
+     - Chain g shifts on FCLK edge 4k + g + 1, so the four chains shift at 25 MHz, 10 ns apart
+   * - capture
+     - 1
+     - 0
+     - Every chain captures on one common FCLK edge every four cycles
+
+Hold both pins low in normal operation. In both test modes the SRAMs are disabled, every asynchronous reset comes
+straight from RST_N and the SPI flip-flops take chain 3's clock.
+
+A change of SCAN_EN is taken only at the end of a rotation of four FCLK cycles. All four chains then rest for one
+rotation (40 ns) before the next rotation starts with chain 0. While SCAN_EN is low the scan outputs show their
+functional outputs, so do not sample them as scan outputs during that rest.
+
+No mode's constraints time the SCAN_EN and TEST_MODE inputs themselves, because each mode holds them constant.
+SCAN_EN is sampled by an FCLK register at the end of a rotation, so change it with the fail bus timing. TEST_MODE
+switches the clock gates and the reset path without a register. The bench has changed it with SCAN_EN low on the
+RTL only, never on a netlist with delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flip-flops
+     - Simulation on the final netlist
+   * - 0
+     - FB_DATA[0]
+     - FREEZE
+     - 1818
+     - pass
+   * - 1
+     - FB_DATA[1]
+     - IRQ
+     - 1801
+     - pass
+   * - 2
+     - FB_DATA[2]
+     - ARMED
+     - 1802
+     - pass
+   * - 3
+     - FB_DATA[3]
+     - TRIGGERED
+     - 1818 and one lockup latch
+     - pass
+
+The chain lengths and the shift simulation are from run F11. Drive SCAN_IN[g] and sample SCAN_OUT[g] around the
+shift of chain g with the fail bus and status output timing above. A full load of the longest chain takes 1818
+rotations, 72.7 us at 100 MHz. In shift the latest scan output settles 10.29 ns after its FCLK edge at the slow
+corner (IRQ, setup slack +1.409 ns, S11), so sample scan outputs on the second rising edge as well.
+
+Hold SPI_MOSI and SPI_CS_N steady while you scan. In shift and capture the hold check from SPI_MOSI into
+u_spi/is_read misses by 0.273 ns at the slow corner (S11), and it meets at the typical and fast corners.
+
+Power and IR drop
+-----------------
+
+The static drop must stay within 2% of the supply on each core rail at 1.25 times the heavier of two loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - How it was measured
+     - Power
+     - Worst drop VDD / VSS at the load
+     - At 1.25 times the load
+     - Run
+   * - Full records every cycle (bench run workload)
+     - Sign-off's power and IR checks
+     - 33.63 mW
+     - 2.69 mV (0.22%) / 3.02 mV (0.25%)
+     - 0.28% / 0.31%
+     - S11
+   * - Random-fill shift, every scan flip-flop toggling with probability 0.5 at each shift of its chain
+     - The project's shift-load script, typical corner, placement estimates for the wires
+     - 53.24 mW (pads 3.87 mW, SRAMs 19.03 mW)
+     - 3.00 mV (0.25%) / 2.56 mV (0.21%)
+     - 0.31% / 0.27%
+     - F11
+
+Shift is the heavier load. Its SRAM figure is the SRAMs' Liberty clock power, counted although the SRAMs are
+disabled in shift, so the shift figure is on the high side. The shift activity is stated and not taken from a
+simulation.
+
+Sign-off status
+---------------
+
+Sign-off S11 gave SIGNOFF FAIL with 25 checks passed. You can rely on the following (S11, and F11 for the
+project's own checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - DRC, LVS, routing opens and shorts
+     - Clean
+   * - Setup in every mode and corner
+     - Met, worst +0.360 ns (func, slow)
+   * - Hold in func at every corner, and in shift and capture at the typical and fast corners
+     - Met, worst +0.053 ns (fast)
+   * - Capacitance
+     - No pin over at any corner
+   * - Clocks, crossings, power, IR drop, equivalence, gate-level simulation
+     - Pass
+   * - Scan shift simulation of every chain, four-state simulation, TopMetal2 spacing, shift-load IR drop
+     - Pass (own checks, F11)
+
+These stay open, each with its figure (S11, and F11 for the skew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Why it stays open
+   * - Hold in shift and capture at the slow corner
+     - -0.273 ns, SPI_MOSI into u_spi/is_read, 2 endpoints
+     - The ECO's last round read the miss and reported it mended without changing a cell. A delay cell put in from
+       the extracted view has not been tried.
+   * - Slew at the slow corner
+     - 1 pin over, bank 2's A_DIN[6] (0.6175 ns against 0.5952 ns)
+     - The ECO's buffers mend load misses, not this one.
+   * - Antenna ratio
+     - 1 net over (net21413, 497.77 against 200)
+     - Diodes are put in on the global routes and in every ECO round, and this net was still over the ratio after
+       the sixth round.
+   * - FCLK skew at the slow corner
+     - 0.611 ns in func, 0.784 ns in the test modes, against 0.6 ns (typical and fast meet it)
+     - The ECO's balancing saw 0.378 ns in its own view where the check measures 0.611 ns, and no round balances
+       the SCK-domain flip-flops, which are the latest sinks in the test modes.
+   * - Routing top layer
+     - Sign-off counts the 70 signal ports above Metal5
+     - Each port's pin is its bond pad on TopMetal2. The project's own check finds every signal wire on Metal1 to
+       Metal5.
+
+For the pin card and the tester only the hold miss matters, and only while SPI_MOSI toggles in a test mode.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into build/handoff from the final database. ``make check-handoff`` compares each
+view with that database and fails when a view is missing or differs. Give it another database, views or sign-off
+parasitics with the variables CHECK_DATABASE, HANDOFF_VIEWS and SIGNOFF_PARASITICS. ``make test-handoff`` then
+runs it on the kept bad views in tests/cases/handoff, each of which must fail at the check that it names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How it is made
+     - Compared against
+     - Difference (run F11)
+   * - botley.gds
+     - Routed DEF streamed with the kit's cells, the kit's seal ring and the project's own fill
+     - Top cell, outline and the instances of the database
+     - None. Outline 2971.080 um square as the die, all 203,756 instances placed, 24 seal ring shapes, 845,814
+       fill cells
+   * - botley.lef
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - Size, pin names, directions, uses and pin shapes of the database
+     - None. 74 pins with 218 shapes, and one obstruction over the die on Metal1 to TopMetal2
+   * - botley_slow.lib, botley_typical.lib, botley_fast.lib
+     - ``write_timing_model`` with the func constraints and the flow's own extraction, one corner in each OpenROAD
+       session
+     - Static timing of the database on sign-off's parasitics of the same corner, one corner in each session, on
+       FB_DATA[0], FB_ADDR[23], SPI_MOSI, SPI_MISO, FREEZE, IRQ and TRIGGERED (20 arcs at each corner)
+     - At most 0.00001 ns. The clock-to-output at 10 pF falls from slow to typical to fast on every output (FREEZE
+       rising 8.186, 5.070 and 3.469 ns)
+   * - botley.v
+     - ``write_verilog`` of the final database
+     - Ports and instances of each master in the database
+     - None. 203,756 instances of 74 masters
+   * - botley.spef
+     - The flow's extraction at nominal RC
+     - Routed nets of the database, and sign-off's typical extraction
+     - None. 40,846 nets, the routed nets (the 70 port nets join pad and bond pad by abutment and have no wire),
+       774.1 pF, the same as sign-off's
+   * - botley_func.sdc, botley_shift.sdc, botley_capture.sdc
+     - ``write_sdc`` after reading each mode's constraints, one mode in each session
+     - Read into the database alone, and its clocks and worst slack against the mode's own constraints
+     - None. Read without message, with the same clocks and slack
+
+The check fails on a timing difference over 0.01 ns. The model is written by the same timer from an extraction that
+sign-off repeats with the same rules, so only the Liberty's rounding and the reading of its output tables at 10 pF
+should remain, and 0.01 ns is a fifth of the 0.05 ns hold uncertainty. A model written from another database or
+corner misses by far more, as the kept bad case with the slow delays in the fast Liberty does (up to 5.47 ns).
+
+Note the following when you use the views:
+
+* The Liberty models the func mode only. For the test modes, time the netlist and SPEF with the shift and capture
+  SDC.
+* The Liberty carries no derate and no clock uncertainty, so apply your own.
+* Its input constraints include the delay of the sg13g2_buf_4 that the constraints put in front of each input
+  (0.23 ns at the slow corner and 0.10 ns at the fast corner for a falling edge, run F11). Do not put another
+  driver in front of the model, or you count it twice.
+* The SPEF is at nominal RC. Sign-off's slow and fast parasitics are the same extraction with the capacitance
+  scaled by 1.12 and 0.88 in the C_UNIT line.
+* The netlist holds every cell of the die, fill cells, bond pads, pad fillers and antenna diodes included, which
+  have no logic model. Leave them out before you simulate it.
+* The Liberty's cell area (6,272,782.5 um2) is not the die area (8,827,316 um2).

@@ -51,7 +51,8 @@ timing ECO, run as one `make signoff`, LVS, routing opens and shorts, setup and 
 hold in func and at the typical and fast corners, capacitance, the clock tree's insertion delay at every corner,
 clock slew, scan shift simulation, four-state simulation, TopMetal2 spacing, IR drop for both loads, hold buffer
 area, group balance, hand-off views (`make handoff` on run F11's final database: GDS, abstract LEF, Liberty at
-three corners with 74 pins each, netlist, SPEF, SDC of three modes), CI. The constraints set no clock transition
+three corners with 74 pins each, netlist, SPEF, SDC of three modes; `make check-handoff` finds every view in
+agreement with the database, the Liberty port timing within 0.01 ps of static timing on sign-off's parasitics), CI. The constraints set no clock transition
 (set_max_transition -clock_path), so no own clock-slew script is needed; sign-off's clocks check judges clock slew,
 and it passes in S11.
 
@@ -101,6 +102,8 @@ coverage, mutants, equivalence and gate-level simulation pass on the new RTL (S1
 
 - `doc/plan.rst`: the design plan (units, pipeline, memory, clocks, resets, scan, floorplan, power, budgets).
 - `doc/interface.rst`: pins, resets, SPI, registers, capture, records and memory, as the testbench checks them.
+- `doc/integration.rst`: the integration notes for the pin card and test teams (supplies, clocks, resets, port
+  timing, test modes, power, sign-off status and the hand-off views).
 - `doc/design_review.rst`: faults found in the plan and the test or run that covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
 
@@ -124,6 +127,8 @@ flow is copied into the repository.
 | `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds), and GDS stages |
 | `make timing-final` | Slow-corner timing of the final database in every mode on its own extraction |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |
+| `make check-handoff` | Each hand-off view against the final database: Liberty port timing on sign-off's parasitics, one corner per session, LEF pins and size, SPEF nets, netlist and GDS instances, each SDC read back (CHECK_DATABASE, HANDOFF_VIEWS and SIGNOFF_PARASITICS choose other inputs) |
+| `make test-handoff` | The hand-off check on its kept bad views in tests/cases/handoff, each of which must fail at the check it names |
 | `make own-checks` | The project's own checks on the final database (clock tree, hold buffers, signal layers, scan shift, four-state, TopMetal2 spacing, shift-load IR drop, floorplan) |
 | `make signoff` | Every stage from a clean checkout, `signoff run signoff/botley.toml`, then the project's own checks |
 

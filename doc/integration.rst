@@ -124,12 +124,12 @@ corners in func mode (S11).
      - Worst hold slack
    * - FB_DATA, FB_ADDR, FB_VALID, FB_TRIG
      - Rising FCLK
-     - Input valid from 1.0 ns to 4.5 ns after the edge
+     - Changes no earlier than 1.0 ns and settles no later than 4.5 ns after the edge
      - +3.996 ns (FB_ADDR[1], slow)
      - +0.293 ns (FB_DATA[19], slow)
    * - SPI_MOSI
      - Falling SCK, sampled on the rising edge
-     - Input valid from 0 ns to 32 ns after the falling edge
+     - Changes no earlier than the falling edge and settles no later than 32 ns after it
      - +5.804 ns (slow)
      - +39.953 ns (fast)
    * - SPI_CS_N
@@ -139,7 +139,7 @@ corners in func mode (S11).
      - +0.476 ns removal (fast)
    * - SPI_MISO
      - Falling SCK launches, rising edge samples
-     - Output delay 30 ns
+     - Settled no later than 10 ns after the falling edge (output delay 30 ns)
      - +2.023 ns (slow)
      - +42.506 ns (fast)
    * - FREEZE, IRQ, ARMED, TRIGGERED

@@ -401,3 +401,18 @@ picture-route: $(FLOW_DIR)/final.odb
 	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/final.def $(BUILD)/pictures/route.png \
 	  $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef)
 	convert $(BUILD)/pictures/route.png -colors 64 PNG8:runs/pictures/route.png
+
+# Records of a run. They read the databases as they stand and build nothing, so that a kept
+# run can be read too (FLOW_DIR=...).
+RECORD_DATABASE ?= $(FLOW_DIR)/final.odb
+
+# the nets whose wires cross the pin channel mouths, and their drivers
+mouth-crossings:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	DATABASE=$(RECORD_DATABASE) $(OPENROAD) -log $(LOGS)/mouth_crossings.log scripts/mouth_crossings.tcl > /dev/null || status=1; \
+	grep -E '^(case|FAIL|mouth)' $(LOGS)/mouth_crossings.log; exit $$status
+
+$(eval $(call case_test,mouth_crossings,,mouth_crossings.tcl))
+test-mouth-crossings: test-mouth_crossings
+.PHONY: mouth-crossings test-mouth-crossings test-mouth_crossings

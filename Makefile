@@ -416,3 +416,17 @@ mouth-crossings:
 $(eval $(call case_test,mouth_crossings,,mouth_crossings.tcl))
 test-mouth-crossings: test-mouth_crossings
 .PHONY: mouth-crossings test-mouth-crossings test-mouth_crossings
+
+# cell area by class at each stage; synthesized cells count at their masters after scan
+# insertion, and a later change of master counts as resizing
+AREA_STAGES := $(foreach stage,floorplan scan place cts routed,$(FLOW_DIR)/$(stage).odb)
+AREA_ENV := STAGES="$(AREA_STAGES)" REFERENCE=$(FLOW_DIR)/scan.odb
+cell-area:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	DATABASE=$(RECORD_DATABASE) $(AREA_ENV) $(OPENROAD) -log $(LOGS)/cell_area.log scripts/cell_area.tcl > /dev/null || status=1; \
+	grep -E '^(case|FAIL|cell area|class|[A-Z])' $(LOGS)/cell_area.log; exit $$status
+
+$(eval $(call case_test,cell_area,$(AREA_ENV),cell_area.tcl))
+test-cell-area: test-cell_area
+.PHONY: cell-area test-cell-area test-cell_area

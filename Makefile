@@ -402,6 +402,14 @@ picture-route: $(FLOW_DIR)/final.odb
 	  $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef)
 	convert $(BUILD)/pictures/route.png -colors 64 PNG8:runs/pictures/route.png
 
+# the final die without fill, the cells coloured by unit and the clock tree in black, from
+# the DEF that the ECO writes; it builds nothing, like the records below
+picture-final:
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) flow/picture_final.py $(FLOW_DIR)/final.def $(BUILD)/pictures/final.png \
+	  $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef)
+	convert $(BUILD)/pictures/final.png -colors 64 PNG8:runs/pictures/final.png
+
 # Records of a run. They read the databases as they stand and build nothing, so that a kept
 # run can be read too (FLOW_DIR=...).
 RECORD_DATABASE ?= $(FLOW_DIR)/final.odb
@@ -415,7 +423,7 @@ mouth-crossings:
 
 $(eval $(call case_test,mouth_crossings,,mouth_crossings.tcl))
 test-mouth-crossings: test-mouth_crossings
-.PHONY: mouth-crossings test-mouth-crossings test-mouth_crossings
+.PHONY: picture-final mouth-crossings test-mouth-crossings test-mouth_crossings
 
 # cell area by class at each stage; synthesized cells count at their masters after scan
 # insertion, and a later change of master counts as resizing

@@ -6,10 +6,11 @@ each failing vector into a compact 64-bit or full 128-bit record and writes the 
 pre-trigger ring and a post-trigger region. An SPI target on its own clock configures the chip and reads the results
 once capture stops. The chip has 90 pads and full scan in four stagger groups shifting 10 ns apart at 25 MHz.
 
-![Routed die](runs/pictures/route.png)
+![Final die](runs/pictures/final.png)
 
-The picture is the final database of run F11 (`make picture-route`, cells and fill only, wires not drawn): the SRAM
-block in the northeast with its two pin channels, the logic in the L to its west and south, and the pad ring.
+The picture is the final database of run F11 (`make picture-final`, fill cells and wires not drawn): the SRAM block
+in the northeast with its two pin channels framed, the logic in the L to its west and south coloured by unit, the
+clock tree buffers in black, and the pad ring.
 
 ## Status
 
@@ -121,6 +122,7 @@ flow is copied into the repository.
 | `make units` | Synthesized cells per unit |
 | `make check-floorplan` | Floorplan, pad ring, macro, keep-out, port register and scan chain check |
 | `make picture` | The layout picture in runs/pictures |
+| `make picture-final` | The final die without fill in runs/pictures/final.png, the cells coloured by unit |
 | `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds), and GDS stages |
 | `make timing-final` | Slow-corner timing of the final database in every mode on its own extraction |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |

@@ -11,8 +11,9 @@ What crossed the channel mouths
 Pass 4 traced the setup, slew and capacitance misses of run F6 to nets that the global router took round the SRAM
 block because the west mouths of the pin channels were full (runs/pass4.rst). The routed wires of F6's final
 database were counted where they cross the block's west edge (x = 999.36 um) inside each channel, and each
-crossing net was traced back through buffers to the cell that drives it (scripts in the scratch folder, not
-committed):
+crossing net was traced back through buffers to the cell that drives it. The first count was made with scripts
+that were not kept. ``make mouth-crossings`` now makes it (scripts/mouth_crossings.tcl), and on F6's final
+database, which is kept, it gives the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -23,15 +24,16 @@ committed):
      - Driven by allocator flip-flops
      - Other
    * - Pin channel A (rows 1 and 2)
-     - 512 (258 on Metal3, 253 on Metal5)
+     - 512 (258 on Metal3, 253 on Metal5, 3 on Metal2)
      - 184
      - 72
-     - 256 (input stage 87, channel array about 90, encoder, registers, clock)
+     - 256 (channel array 109, input stage 89, clock and reset 20, encoder 18, registers 13, allocator gates 6,
+       packer 1)
    * - Pin channel B (rows 3 and 4)
      - 464 (251 on Metal3, 213 on Metal5)
      - 241
      - 191
-     - 32
+     - 32 (input stage 18, clock and reset 8, registers 2, four others)
 
 A channel is 151 um high, so Metal3 and Metal5 give it about 630 horizontal tracks at 0.48 um, about 530 after
 the route stage's layer adjustments. Two things filled the mouths:
@@ -247,8 +249,8 @@ which was then written again by ``signoff run --only slack,power,size,placement,
      - 167
      - 1 (u_allocator/net17886, 1,750 um on a 693 um box)
    * - Nets crossing the west mouth of pin channel A / B
-     - 512 / 464
-     - 410 / 220
+     - 512 / 464 (184 / 241 driven by SRAM outputs)
+     - 410 / 220 (none driven by an SRAM output)
    * - DRC, LVS, router markers
      - clean
      - clean
@@ -264,3 +266,43 @@ runs/paths_s11.rst holds the worst setup and hold path of every mode (scripts/pa
 
 Three sign-off runs side by side (F9, F10, F11) used more memory than the machine has: the system killed F10's
 during its DRC and LVS, and F9's was stopped after its LVS had passed, so that F11's could finish.
+
+Mouth crossings of runs F6 to F11
+---------------------------------
+
+``make mouth-crossings`` on each kept final database (``RECORD_DATABASE=...``). A net feeds SRAM inputs when an
+SRAM input pin is among its loads, directly or through buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets crossing mouth A / B
+     - Driven by SRAM outputs
+     - Feeding SRAM inputs
+   * - F6
+     - 512 / 464
+     - 184 / 241
+     - 61 / 192
+   * - F7
+     - 404 / 202
+     - 0 / 0
+     - 315 / 147
+   * - F8
+     - 401 / 218
+     - 0 / 0
+     - 308 / 157
+   * - F9
+     - 405 / 221
+     - 0 / 0
+     - 321 / 160
+   * - F10 and F11
+     - 410 / 220
+     - 0 / 0
+     - 322 / 159
+
+With a read multiplexer in each pin channel no SRAM output leaves its channel. What still crosses the mouths are
+mostly the SRAMs' own inputs. In F11, 322 of the 410 nets at mouth A and 159 of the 220 at mouth B feed SRAM
+inputs, and 359 and 196 are driven by allocator flip-flops. The rest are driven by allocator gates (29 and 23), the
+channel array (10 at A), the input stage and the registers (5 each at A), the clock unit (2 at A) and one
+top-level gate (B). Mouth A's 410 nets compare with the about 530 tracks that the route stage leaves there.

@@ -123,6 +123,8 @@ flow is copied into the repository.
 | `make check-floorplan` | Floorplan, pad ring, macro, keep-out, port register and scan chain check |
 | `make picture` | The layout picture in runs/pictures |
 | `make picture-final` | The final die without fill in runs/pictures/final.png, the cells coloured by unit |
+| `make mouth-crossings` | The nets whose routed wires cross the pin channel mouths of the final database, by driver |
+| `make cell-area` | The standard-cell area by class in every stage database (runs/area.rst) |
 | `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds), and GDS stages |
 | `make timing-final` | Slow-corner timing of the final database in every mode on its own extraction |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |

@@ -467,3 +467,40 @@ picture-route: $(FLOW_DIR)/final.odb
 	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/final.def $(BUILD)/pictures/route.png \
 	  $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef)
 	convert $(BUILD)/pictures/route.png -colors 64 PNG8:runs/pictures/route.png
+
+# the final die without fill, the cells coloured by unit and the clock tree in black, from
+# the DEF that the ECO writes; it builds nothing, like the records below
+picture-final:
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) flow/picture_final.py $(FLOW_DIR)/final.def $(BUILD)/pictures/final.png \
+	  $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef)
+	convert $(BUILD)/pictures/final.png -colors 64 PNG8:runs/pictures/final.png
+
+# Records of a run. They read the databases as they stand and build nothing, so that a kept
+# run can be read too (FLOW_DIR=...).
+RECORD_DATABASE ?= $(FLOW_DIR)/final.odb
+
+# the nets whose wires cross the pin channel mouths, and their drivers
+mouth-crossings:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	DATABASE=$(RECORD_DATABASE) $(OPENROAD) -log $(LOGS)/mouth_crossings.log scripts/mouth_crossings.tcl > /dev/null || status=1; \
+	grep -E '^(case|FAIL|mouth)' $(LOGS)/mouth_crossings.log; exit $$status
+
+$(eval $(call case_test,mouth_crossings,,mouth_crossings.tcl))
+test-mouth-crossings: test-mouth_crossings
+.PHONY: picture-final mouth-crossings test-mouth-crossings test-mouth_crossings
+
+# cell area by class at each stage; synthesized cells count at their masters after scan
+# insertion, and a later change of master counts as resizing
+AREA_STAGES := $(foreach stage,floorplan scan place cts routed,$(FLOW_DIR)/$(stage).odb)
+AREA_ENV := STAGES="$(AREA_STAGES)" REFERENCE=$(FLOW_DIR)/scan.odb
+cell-area:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	DATABASE=$(RECORD_DATABASE) $(AREA_ENV) $(OPENROAD) -log $(LOGS)/cell_area.log scripts/cell_area.tcl > /dev/null || status=1; \
+	grep -E '^(case|FAIL|cell area|class|[A-Z])' $(LOGS)/cell_area.log; exit $$status
+
+$(eval $(call case_test,cell_area,$(AREA_ENV),cell_area.tcl))
+test-cell-area: test-cell_area
+.PHONY: cell-area test-cell-area test-cell_area

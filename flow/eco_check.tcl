@@ -28,13 +28,12 @@ if {[info exists ::env(VIEW)] && $::env(VIEW) eq "eco"} {
   }
   foreach view_corner $corners {
     foreach side {max min} {
-      sta::redirect_string_begin
-      if {[llength $corners] > 1} {
-        report_worst_slack -$side -corner $view_corner -digits 3
-      } else {
-        report_worst_slack -$side -digits 3
+      set scenes [expr {[llength $corners] > 1 ? [list -scenes $view_corner] : {}}]
+      set worst 1e9
+      foreach end [find_timing_paths -path_delay $side {*}$scenes -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [$end slack] * 1e9)}]
       }
-      puts "eco view: $mode $view_corner [string trim [sta::redirect_string_end]]"
+      puts [format "eco view: %s %s worst %s slack %.3f" $mode $view_corner $side $worst]
     }
   }
   if {$mode eq "func"} {

@@ -18,7 +18,7 @@ switch $view {
     }
     set ::clock_tree_built 1
     read_sdc $flow_root/constraints/botley_func.sdc
-    read_spef $::env(FLOW_DIR_ABS)/[expr {$corner eq "typical" ? "final" : "final_$corner"}].spef
+    read_spef $::env(FLOW_DIR_ABS)/final_$corner.spef
     write_timing_model -library_name botley_$corner $out/botley_$corner.lib
     puts "handoff: botley_$corner.lib"
   }
@@ -34,9 +34,11 @@ switch $view {
     read_slow_liberty
     write_verilog $out/botley.v
     write_abstract_lef -bloat_occupied_layers $out/botley.lef
-    file copy -force $::env(FLOW_DIR_ABS)/final.spef $out/botley.spef
+    foreach corner {slow typical fast} {
+      file copy -force $::env(FLOW_DIR_ABS)/final_$corner.spef $out/botley_$corner.spef
+    }
     file copy -force $::env(FLOW_DIR_ABS)/final.gds $out/botley.gds
-    puts "handoff: botley.v, botley.lef, botley.spef and botley.gds"
+    puts "handoff: botley.v, botley.lef, botley_slow.spef, botley_typical.spef, botley_fast.spef and botley.gds"
   }
   default {
     error "handoff: unknown view $view"

@@ -14,7 +14,7 @@ CORNERS = {'slow': 'slow_1p08V_125C', 'typical': 'typ_1p20V_25C', 'fast': 'fast_
 NOMINAL = {'slow': (1.08, 125.0), 'typical': (1.20, 25.0), 'fast': (1.32, -40.0)}
 MODES = ('func', 'shift', 'capture')
 PORTS = ['FB_DATA[0]', 'FB_ADDR[23]', 'SPI_MOSI', 'SPI_MISO', 'FREEZE', 'IRQ', 'TRIGGERED']
-VIEWS = (['botley.gds', 'botley.lef', 'botley.v', 'botley.spef']
+VIEWS = (['botley.gds', 'botley.lef', 'botley.v'] + [f'botley_{corner}.spef' for corner in CORNERS]
          + [f'botley_{corner}.lib' for corner in CORNERS] + [f'botley_{mode}.sdc' for mode in MODES])
 
 # The model is written by the same timer, and sign-off extracts the same routed database with
@@ -24,7 +24,7 @@ VIEWS = (['botley.gds', 'botley.lef', 'botley.v', 'botley.spef']
 # model that passes takes little from any hold margin. A model written with another corner's
 # delays misses by nanoseconds on the outputs.
 TOLERANCE = 0.010
-# The flow's nominal extraction must carry sign-off's typical capacitance. 1% of it moves a wire
+# Each corner's extraction must carry sign-off's capacitance at that corner. 1% of it moves a wire
 # delay by about 1%, which stays inside the timing tolerance on the port paths, whose wires
 # take well under 1 ns.
 CAPACITANCE_TOLERANCE = 0.01
@@ -390,7 +390,7 @@ def read_spef(path):
     return header.get('*DESIGN'), nets, total * float(match[1])
 
 
-def check_spef(path, reference, database):
+def check_spef(name, path, reference, database):
     design, nets, capacitance = read_spef(path)
     _, reference_nets, reference_capacitance = read_spef(reference)
     problems = []
@@ -402,13 +402,13 @@ def check_spef(path, reference, database):
         problems.append(f"{len(missing)} routed nets missing ({', '.join(sorted(missing)[:3])}),"
                         f" {len(extra)} nets not routed in the database ({', '.join(sorted(extra)[:3])})")
     if nets != reference_nets:
-        problems.append(f"net names differ from sign-off's typical extraction in {len(nets ^ reference_nets)} nets")
+        problems.append(f"net names differ from sign-off's extraction in {len(nets ^ reference_nets)} nets")
     share = abs(capacitance - reference_capacitance) / reference_capacitance
     if share > CAPACITANCE_TOLERANCE:
         problems.append(f"capacitance differs by {100 * share:.2f}%")
-    report('spef', not problems,
+    report(name, not problems,
            f"{len(nets)} nets, the routed nets of the database ({len(database['unrouted'])} port nets have no wire);"
-           f" {capacitance:.1f} pF in all, sign-off's typical extraction {reference_capacitance:.1f} pF"
+           f" {capacitance:.1f} pF in all, sign-off's extraction {reference_capacitance:.1f} pF"
            f" ({100 * share:.3f}%, tolerance {100 * CAPACITANCE_TOLERANCE:.0f}%)"
            + ''.join(f"; {problem}" for problem in problems))
 
@@ -579,7 +579,8 @@ def main():
 
     # each view against the database
     checks = [(f'liberty_{corner}', f'botley_{corner}.lib') for corner in CORNERS] + [
-        ('lef', 'botley.lef'), ('spef', 'botley.spef'), ('netlist', 'botley.v'), ('gds', 'botley.gds')] + [
+        ('lef', 'botley.lef')] + [(f'spef_{corner}', f'botley_{corner}.spef') for corner in CORNERS] + [
+        ('netlist', 'botley.v'), ('gds', 'botley.gds')] + [
         (f'sdc_{mode}', f'botley_{mode}.sdc') for mode in MODES]
     corner_pins = {}
     for name, file in checks:
@@ -593,8 +594,9 @@ def main():
                 corner_pins[corner] = check_liberty(corner, view(file), timing[corner], database, load, arguments.ports)
             elif name == 'lef':
                 check_lef(view(file), database)
-            elif name == 'spef':
-                check_spef(view(file), os.path.join(arguments.parasitics, f"{CORNERS['typical']}.spef"), database)
+            elif name.startswith('spef_'):
+                corner = name.split('_')[1]
+                check_spef(name, view(file), os.path.join(arguments.parasitics, f"{CORNERS[corner]}.spef"), database)
             elif name == 'netlist':
                 check_netlist(view(file), database)
             elif name == 'gds':

@@ -414,19 +414,24 @@ report_worst_slack -min
 report_tns
 
 # Legalize only the new and resized cells: the others are locked around the placement
-set locked {}
+proc legalize_around {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+set unchanged {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend unchanged $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_around $unchanged
 
 # Take the wires off every net whose pins changed or moved
 set touched [dict create]
@@ -476,17 +481,10 @@ for {set repeat 1} {$repeat <= 2} {incr repeat} {
     lappend diodes [add_diode [$iterm getNet] [pin_corner $iterm] antenna_diode]
   }
   global_connect
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_around [lmap inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $diodes} continue
+    set inst
+  }]
   foreach diode $diodes {
     set wire [[[$diode findITerm A] getNet] getWire]
     if {$wire ne "NULL"} {

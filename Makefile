@@ -38,7 +38,7 @@ SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: ci picture synth units floorplan scan pdn gplace place timing check-floorplan test-check-floorplan ci-place test-ci-checks clean FORCE \
 	cts route eco gds signoff timing-final handoff own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
-	check-scan-enable check-four-state check-scan-shift check-tm2-spacing check-ir-shift test-fill \
+	check-scan-enable check-four-state check-scan-shift check-tm2-spacing check-ir-drop test-ir-drop test-fill \
 	check-signal-layers test-signal-layers picture-route
 FORCE:
 
@@ -346,7 +346,7 @@ test-fill:
 # The project's own checks, run after sign-off on the final database. Each runs in full and
 # the list fails if any of them failed.
 OWN_CHECKS := check-floorplan check-clock-tree check-hold-buffers check-signal-layers check-scan-enable check-four-state \
-	check-scan-shift check-tm2-spacing check-ir-shift
+	check-scan-shift check-tm2-spacing check-ir-drop
 FINAL := $(FLOW_DIR)/final.odb
 
 check-scan-enable:
@@ -359,8 +359,13 @@ check-scan-shift: $(FINAL)
 	scripts/scan_shift_sim.sh $(FINAL)
 check-tm2-spacing: $(FINAL)
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL)
-check-ir-shift: $(FINAL)
-	scripts/ir_shift.sh $(FINAL)
+
+# static drop under the shift load and the workload, whose activity signoff run writes
+IR_ACTIVITY := $(BUILD)/signoff/botley/activity/activity.tcl
+check-ir-drop: $(FINAL) $(FLOW_DIR)/final.spef
+	scripts/ir_drop.sh --spef $(FLOW_DIR)/final.spef --activity $(IR_ACTIVITY) --out $(BUILD)/ir_drop $(FINAL)
+test-ir-drop: $(FINAL) $(FLOW_DIR)/final.spef
+	scripts/ir_drop.sh --selftest --spef $(FLOW_DIR)/final.spef --activity $(IR_ACTIVITY) --out $(BUILD)/ir_drop_cases $(FINAL)
 
 own-checks:
 	@failed=""; \

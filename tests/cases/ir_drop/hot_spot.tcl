@@ -1,4 +1,6 @@
 # Hot spot in the logic
+# load: shift
+# fails: shift VDD
 # Adds 100 mW to the standard cell nearest the middle of the core. Its 83 mA reach the
 # grid through one cell's rail pins, which must drive the drop far over the limit.
 

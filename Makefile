@@ -38,7 +38,7 @@ SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: ci picture synth units floorplan scan pdn gplace place timing check-floorplan test-check-floorplan ci-place test-ci-checks clean FORCE \
 	cts route eco gds signoff timing-final handoff own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
-	check-scan-enable check-four-state check-scan-shift check-tm2-spacing check-ir-drop test-ir-drop test-fill \
+	check-scan-enable check-four-state check-scan-shift test-scan-shift check-tm2-spacing check-ir-drop test-ir-drop test-fill \
 	check-signal-layers test-signal-layers picture-route
 FORCE:
 
@@ -355,8 +355,15 @@ check-four-state: $(FINAL)
 	scripts/four_state_sim.sh
 	DATABASE=$(FINAL) NETLIST_OUT=$(FLOW_DIR_ABS)/final.v $(OPENROAD) -log $(LOGS)/write_netlist.log flow/write_netlist.tcl > /dev/null
 	scripts/four_state_sim.sh --netlist $(FLOW_DIR_ABS)/final.v --out $(BUILD)/four_state_final
-check-scan-shift: $(FINAL)
-	scripts/scan_shift_sim.sh $(FINAL)
+
+# netlist of the final database for the gate-level simulations, with its tree, hold, diode and ECO cells
+$(FLOW_DIR)/final.v: $(FINAL)
+	@mkdir -p $(LOGS)
+	DATABASE=$(FINAL) NETLIST_OUT=$(FLOW_DIR_ABS)/final.v $(OPENROAD) -log $(LOGS)/write_netlist.log flow/write_netlist.tcl > /dev/null
+check-scan-shift: $(FINAL) $(FLOW_DIR)/final.v
+	scripts/scan_shift_sim.sh --netlist $(FLOW_DIR)/final.v --out $(BUILD)/scan_shift $(FINAL)
+test-scan-shift: $(FINAL) $(FLOW_DIR)/final.v
+	scripts/scan_shift_sim.sh --selftest --netlist $(FLOW_DIR)/final.v --out $(BUILD)/scan_shift_case $(FINAL)
 check-tm2-spacing: $(FINAL)
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL)
 

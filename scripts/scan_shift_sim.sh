@@ -8,6 +8,7 @@ cd "$root"
 
 database=build/flow/place.odb
 out=build/scan_shift
+netlist=""
 selftest=0
 seed=1
 while [ $# -gt 0 ]; do
@@ -15,7 +16,9 @@ while [ $# -gt 0 ]; do
     --selftest) selftest=1; shift ;;
     --out) out="$2"; shift 2 ;;
     --seed) seed="$2"; shift 2 ;;
-    -*) echo "scan_shift_sim: unknown option $1 (use [--selftest] [--out DIR] [--seed N] [DATABASE])" >&2; exit 2 ;;
+    --netlist) netlist="$2"; shift 2 ;;
+    -*) echo "scan_shift_sim: unknown option $1 (use [--selftest] [--out DIR] [--seed N] [--netlist FILE] [DATABASE])" >&2
+        exit 2 ;;
     *) database="$1"; shift ;;
   esac
 done
@@ -39,19 +42,25 @@ liberty=(
   "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
   "$kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
 )
-for file in "${liberty[@]}" "$database"; do
+for file in "${liberty[@]}" "$database" $netlist; do
   [ -f "$file" ] || fail "$file is missing"
 done
 database=$(realpath "$database")
-threads=3
+threads=2
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
-echo "scan_shift_sim: database $database, work folder $out"
+written=""
+if [ -z "$netlist" ]; then
+  written="$out/netlist.v"
+  netlist=$written
+fi
+netlist=$(realpath -m "$netlist")
+echo "scan_shift_sim: database $database, netlist $netlist, work folder $out"
 
-# trace the chains and write the netlist
+# trace the chains, and write the netlist if none is given
 start=$(date +%s)
-echo "step: trace chains and write the netlist"
-DATABASE="$database" OUT="$out" timeout 600 openroad -no_init -no_splash -threads $threads -exit \
+echo "step: trace chains${written:+ and write the netlist}"
+DATABASE="$database" OUT="$out" NETLIST_OUT="$written" timeout 600 openroad -no_init -no_splash -threads $threads -exit \
   tests/scan_shift/scan_chains.tcl > "$out/chains.log" 2>&1 || { grep -E '^(FAIL|chains|\[ERROR)' "$out/chains.log"; fail "chain trace did not finish"; }
 grep '^chains:' "$out/chains.log"
 [ "$(grep -c '^chain ' "$out/chains.txt")" = 4 ] || fail "chain table $out/chains.txt does not hold four chains"
@@ -61,13 +70,32 @@ if [ -f build/reports/scan_chains.txt ]; then
   sed 's/^/  /' build/reports/scan_chains.txt
 fi
 
+# The netlist must be the database's: every traced flip-flop in it, and no other scan flip-flop.
+python3 - "$netlist" "$out" << 'EOF' || fail "the netlist $netlist does not hold the database's chains"
+import re
+import sys
+
+netlist, out = sys.argv[1:3]
+# The database escapes brackets in names, the netlist escapes whole names.
+found = {name.replace('\\', '') for name in re.findall(r'^\s*sg13g2_sdf\S*\s+(\S+)\s*\(', open(netlist).read(), re.M)}
+traced = set()
+for group in range(4):
+    traced.update(name.replace('\\', '') for name in open(f"{out}/chain{group}.txt").read().split())
+missing = sorted(traced - found)
+extra = sorted(found - traced)
+print(f"netlist: {len(found)} scan flip-flops, {len(traced)} traced in the database, {len(missing)} missing, "
+      f"{len(extra)} on no chain")
+for name in (missing + extra)[:5]:
+    print(f"  {name}")
+sys.exit(1 if missing or extra else 0)
+EOF
+
 # plusargs from the chain table
 args=()
 while read -r _ group _ _ _ length _ _ _ inverted; do
   args+=("+length$group=$length" "+inverted$group=$inverted")
 done < "$out/chains.txt"
 
-netlist="$out/netlist.v"
 if [ $selftest = 1 ]; then
   echo "step: self-test, break chain 2 in a copy of the netlist"
   python3 tests/cases/scan_shift/swapped_links.py "$netlist" "$out" "$out/netlist_bad.v" || fail "the bad case could not be applied"
@@ -121,4 +149,4 @@ if [ $selftest = 1 ]; then
   exit 0
 fi
 [ $passed = 1 ] || fail "scan shift failed"
-echo "PASS scan_shift_sim: four chains shifted through $database"
+echo "PASS scan_shift_sim: four chains shifted through $netlist"

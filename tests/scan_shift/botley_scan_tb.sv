@@ -45,6 +45,9 @@ module botley_scan_tb;
 
   always #5 fclk = ~fclk;
 
+  int fclk_cycles;
+  always @(posedge fclk) fclk_cycles++;
+
   // chain lengths and polarity from the database trace
   int length [4];
   bit inverted [4];
@@ -276,13 +279,19 @@ module botley_scan_tb;
     end
 
     // results per chain
+    $display("patterns: flush 0011 and random through every chain from reset, SCAN_EN low at the end of rotation %0d",
+             pulse_rotation);
+    $display("patterns: (two rests, no capture), random again, SCAN_EN low at the ends of rotations %0d and %0d (rest,",
+             capture_rotation - 2, capture_rotation - 1);
+    $display("patterns: capture, rest), random after the capture");
+    $display("cycles: %0d FCLK cycles, %0d rotations of the four groups", fclk_cycles, rotations);
     failed = 0;
     for (int g = 0; g < 4; g++) begin
       ok = errors[g] == 0 && checked_flush[g] >= length[g] && checked_random[g][0] >= length[g]
            && checked_random[g][1] >= length[g] && held_checks[g] > 0;
-      $display("%s chain %0d: %0d flip-flops, flush %0d bits, random %0d bits before and %0d after the capture, %0d bits held over a rest, %0d errors",
-               ok ? "PASS" : "FAIL", g, length[g], checked_flush[g], checked_random[g][0], checked_random[g][1],
-               held_checks[g], errors[g]);
+      $display("%s chain %0d: %0d flip-flops, %0d shifts, flush %0d bits, random %0d bits before and %0d after the capture, %0d bits held over a rest, %0d errors",
+               ok ? "PASS" : "FAIL", g, length[g], shifts[g][0] + shifts[g][1], checked_flush[g], checked_random[g][0],
+               checked_random[g][1], held_checks[g], errors[g]);
       if (!ok) begin
         failed++;
         report_lag(g, 0);

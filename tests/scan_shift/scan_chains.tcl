@@ -151,7 +151,11 @@ if {[llength $loose]} {
   fail "[llength $loose] scan flip-flops are on no chain, first [lindex $loose 0]"
 }
 
-# leave out bond pads, corners and fillers, which have no function
+# Write a netlist only when none is given. Leave out bond pads, corners and fillers, which
+# have no function.
+if {![info exists ::env(NETLIST_OUT)] || $::env(NETLIST_OUT) eq ""} {
+  exit 0
+}
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -160,5 +164,5 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $out/netlist.v
-puts "chains: netlist written to $out/netlist.v"
+write_verilog -remove_cells $physical $::env(NETLIST_OUT)
+puts "chains: netlist written to $::env(NETLIST_OUT)"

@@ -99,7 +99,7 @@ def draw_map(png, title, die, x, y, drops, sources, worst):
     # Each pin marks the pixels around it with the largest drop that falls on them.
     size = 360
     left, top, right = 10, 30, 110
-    width, height = left + size + right, top + size + 10
+    width, height = left + size + right, top + size + 30
     x0, y0, x1, y1 = die
     step = max(x1 - x0, y1 - y0) / size
     column = numpy.clip(((x - x0) / step).astype(int), 0, size - 1)
@@ -143,7 +143,7 @@ def draw_map(png, title, die, x, y, drops, sources, worst):
             (left, 20, title),
             (bar_left + 20, top + 10, f"{peak * 1e3:.2f} mV"),
             (bar_left + 20, top + size, "0 mV"),
-            (left + 220, 20, "squares: feed points, ring: worst"),
+            (left, top + size + 22, "black squares: feed points, ring: worst pin"),
         ]
         command = [convert, raw, '-font', 'DejaVu-Sans', '-pointsize', '12', '-fill', 'black']
         for lx, ly, text in labels:

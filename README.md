@@ -34,14 +34,14 @@ bench of commit `7c58093`) unless a run names another.
 | Setup at the slow corner with OCV, every mode | met: func +0.360 ns, shift +0.405 ns, capture +0.737 ns; recovery met; typical and fast met in every mode | S11 |
 | Hold at the slow and fast corners, every mode | func met (+0.199 ns slow, +0.053 ns fast); shift and capture miss at the slow corner by 0.273 ns (SPI_MOSI to u_spi/is_read, 2 endpoints, TNS -0.324 ns) and meet it at the typical (+0.103 ns) and fast (+0.053 ns) corners | S11 |
 | Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 2.741 / 1.746 / 1.176 ns in func and 2.913 / 1.859 / 1.230 ns in the test modes (slow / typical / fast); SCK 2.158 / 1.375 / 0.904 ns. Skew in func 0.611 / 0.415 / 0.288 ns, in shift and capture 0.784 / 0.527 / 0.342 ns, with the SCK-domain flip-flops among the sinks: the slow corner misses | F11 |
-| Static IR drop at most 2% at 1.25 times the heavier load | shift load 0.312% VDD and 0.267% VSS at 1.25 times (own script, 3.00 and 2.56 mV at the load); sign-off's ir check on the workload VDD 0.22% (2.69 mV) and VSS 0.25% (3.02 mV) at 33.63 mW | F11, S11 |
+| Static IR drop at most 2% at 1.25 times each load | workload, the heavier load at 50.42 mW: 0.373% VDD and 0.296% VSS at 1.25 times (3.58 and 2.84 mV at the load); shift load at 28.25 mW: 0.194% and 0.166% (own check) | F11 |
 | TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F11 |
 | Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F11 |
 | Hold buffers under 8% of cell area | 0.91% (484 delay cells, 7,904 um2 of 871,342 um2) | F11 |
 | Starting utilization 52% on a square die | 52.53%, die 2971.08 um square, core 2268.00 um | F11 |
 | About 31,000 instances | 28,054 without ABC buffers after synthesis (speed script), FIRST_FAIL_ENTRIES = 2 | F11 |
 | Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker, short or open; 1 net over the antenna ratio; 1 pin over its slew limit (bank 2's A_DIN[6], 0.6175 ns against 0.5952 ns, slow corner); every signal wire on Metal1 to Metal5 (own check) | S11, F11 |
-| Shift simulation of every chain | all four chains pass on the final netlist (flush, random, rest, capture, 0 errors) | F11 |
+| Shift simulation of every chain | all four chains (1818, 1801, 1802 and 1818 flip-flops) pass on the netlist written from the final database (flush, random, rest, capture, 0 errors over 36,397 FCLK cycles), without delays | F11 |
 | No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F11 |
 
 Closed: specification and review table, reference model, RTL, self-checking testbench (ten runs, coverage and
@@ -124,7 +124,7 @@ flow is copied into the repository.
 | `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds), and GDS stages |
 | `make timing-final` | Slow-corner timing of the final database in every mode on its own extraction |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |
-| `make own-checks` | The project's own checks on the final database (clock tree, hold buffers, signal layers, scan shift, four-state, TopMetal2 spacing, shift-load IR drop, floorplan) |
+| `make own-checks` | The project's own checks on the final database (clock tree, hold buffers, signal layers, scan shift, four-state, TopMetal2 spacing, IR drop of both loads, floorplan) |
 | `make signoff` | Every stage from a clean checkout, `signoff run signoff/botley.toml`, then the project's own checks |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) before a long run. Stages are

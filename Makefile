@@ -39,7 +39,7 @@ SDC := $(wildcard constraints/*.sdc)
 .PHONY: ci picture synth units floorplan scan pdn gplace place timing check-floorplan test-check-floorplan ci-place test-ci-checks clean FORCE \
 	cts route eco gds signoff timing-final handoff own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
 	check-scan-enable check-four-state check-scan-shift check-tm2-spacing check-ir-shift test-fill \
-	check-signal-layers test-signal-layers picture-route
+	check-signal-layers test-signal-layers picture-route check-post-limit test-post-limit
 FORCE:
 
 # stamps of stage inputs, rewritten only when their content changes
@@ -351,6 +351,12 @@ FINAL := $(FLOW_DIR)/final.odb
 
 check-scan-enable:
 	scripts/scan_enable_check.sh
+
+# proof that no word is written at POST_LIMIT, and its self-test on a reserve of four words
+check-post-limit:
+	scripts/post_limit_proof.sh --out $(BUILD)/post_limit
+test-post-limit:
+	scripts/post_limit_proof.sh --selftest --out $(BUILD)/post_limit_selftest
 check-four-state: $(FINAL)
 	scripts/four_state_sim.sh
 	DATABASE=$(FINAL) NETLIST_OUT=$(FLOW_DIR_ABS)/final.v $(OPENROAD) -log $(LOGS)/write_netlist.log flow/write_netlist.tcl > /dev/null

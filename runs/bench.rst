@@ -188,8 +188,54 @@ idle cycle. Survivor 9 leaves the delayed scan enable without reset. It differs 
 for one FCLK edge, which the interface does not describe. Survivors 6 and 29 of seed 3 move DRAINED one or two
 edges earlier, inside the interface's allowance of 8. Survivor 10 of seed 3 leaves the mask stage's fail vector
 without reset. Its valid bit is reset, and no run shows a difference. Survivor 92 of seed 3 and
-104 of seed 2 act on writes blocked at POST_LIMIT, which the design never makes. Survivors 92 and 99 of seed 2 act in
+104 of seed 2 act on writes blocked at POST_LIMIT, which the design never makes, as the proof below shows. Survivors 92 and 99 of seed 2 act in
 the FCLK side's read data and the SPI fetch, outside the test modes, and have no test yet.
+
+Writes at POST_LIMIT
+--------------------
+
+``scripts/post_limit_proof.sh`` (``make check-post-limit``) proves with SymbiYosys that in functional mode the
+allocator is never handed a post-region word at or beyond POST_LIMIT, so ERR_OVERRUN never sets and survivors 92 of
+seed 3 and 104 of seed 2 cannot change an output. The harness (tests/formal/post_limit.sv) instantiates
+``botley_core`` with TEST_MODE and SCAN_EN low and starts it in reset. RST_N, the fail bus and the masked fail vector,
+the SRAM outputs, the limit flags, the choice between a compact and a full record and every SPI word that reaches the
+FCLK side are free, so the proof covers any register write or arming at any FCLK edge. The clock gates pass FCLK,
+which is exact for the stagger gates in functional mode. The RTL's own assertions are removed and only the harness's
+are proved.
+
+The proof rests on the count of words still to come. A pipeline stage (commit, encoder stage, encoder output) holds at
+most one record of at most two halves, the packer at most one half and one word, so the crossing word can be followed
+by at most five words: four records and the flushed half. The full freeze stops the commits at the next edge, and
+RESERVE (5) leaves exactly that room. The harness asserts this bound, the clamped region sizes and the draining rules
+as invariants, which makes the property inductive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Input
+     - Result
+     - Seconds
+   * - prove (k-induction, depth 4)
+     - RTL
+     - passes: no blocked write, ERR_OVERRUN never set
+     - 2
+   * - reach (cover, up to 40 steps)
+     - RTL
+     - a capture fills its post region exactly to POST_LIMIT and drains, at step 26
+     - 13
+   * - search (bounded, 32 steps), ``--selftest``
+     - RESERVE 4 (tests/cases/post_limit/reserve_four.patch)
+     - fails: a write blocked at POST_LIMIT at step 23
+     - 4
+   * - prove
+     - RESERVE 4
+     - fails its induction step on the bound of the words still to come
+     - 2
+
+The cover shows that the free inputs do not keep a capture away from POST_LIMIT. The search on RESERVE 4 shows that
+five words of reserve are needed as well as enough. The proof does not model the test modes. In capture mode every
+group is clocked on the common edge, so the pipeline runs as in functional mode, but that is not proved.
 
 Four-state simulation
 ---------------------

@@ -107,7 +107,7 @@ coverage, mutants, equivalence and gate-level simulation pass on the new RTL (S1
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command; only SIGNOFF PASS is signed off),
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog,
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, SymbiYosys with Yices, Verilator, Icarus Verilog,
 KLayout with its Python module (`$PYTHON_EXE`) and the IHP SG13G2 PDK (`$PDK_ROOT`). Nothing from the PDK or the
 flow is copied into the repository.
 
@@ -115,10 +115,11 @@ flow is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI steps: `signoff run signoff/botley.toml --only lock,design,bench,coverage,mutants`, the scan-enable and four-state checks with their self-tests, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its bad cases. This is the test command. |
+| `make ci` | The CI steps: `signoff run signoff/botley.toml --only lock,design,bench,coverage,mutants`, the scan-enable and four-state checks and the post-limit proof with their self-tests, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its bad cases. This is the test command. |
 | `make place` | Synthesis and the project's stages through detailed placement (`build/flow/place.odb`) |
 | `make timing` | Slow-corner timing of the placed database in func, shift and capture |
 | `make units` | Synthesized cells per unit |
+| `make check-post-limit` | Formal proof (SymbiYosys) that no record word is written at or beyond POST_LIMIT in functional mode; `make test-post-limit` is its self-test |
 | `make check-floorplan` | Floorplan, pad ring, macro, keep-out, port register and scan chain check |
 | `make picture` | The layout picture in runs/pictures |
 | `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds), and GDS stages |

@@ -109,6 +109,8 @@ comes out of reset idle and no request is replayed at the release. The outcome o
 The first SPI transaction may start as soon as RST_N has been high for 3 FCLK cycles. Vectors can be presented from
 the first FCLK edge after RST_N rises, but none is accepted until a capture is armed.
 
+The test modes change what RST_N does, as described under Test modes.
+
 SPI transactions
 ----------------
 
@@ -542,3 +544,41 @@ SCAN_EN is low, so do not sample them as scan outputs during a rest. In both tes
 asynchronous resets come straight from RST_N. The SPI flip-flops are clocked by chain 3's clock, and SPI_MISO shows the
 MISO shift register's top bit through a register on the rising edge of that clock, so that it changes with the other
 outputs of chain 3's pulse and not half a pulse later.
+
+RST_N in the test modes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In both test modes RST_N reaches every flip-flop that has a reset directly, without the synchronizer. Release it right
+after a rising FCLK edge, as the fail bus changes, because its release must reach every flip-flop before the next
+edge.
+
+While RST_N is low:
+
+* every flip-flop with a reset is cleared at once, the SPI target's included, so the scan chains lose what they hold,
+* the group clocks stop and the scan enable inside the chip falls at once, so FREEZE, IRQ, ARMED and TRIGGERED show
+  their functional outputs, which are 0, and SPI_MISO is 0,
+* the SRAM contents and the SPI holding registers, which have no reset, are kept.
+
+When RST_N rises, the rotation starts from its beginning with a rest. Counting the rising FCLK edges from the first one
+after RST_N rises, the scan enable inside the chip takes SCAN_EN at edge 4, as at the end of any rotation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SCAN_EN
+     - Groups rest on edges
+     - Scan enable inside the chip
+     - Chain g is clocked on edges
+   * - 0 (capture)
+     - 1 to 4
+     - low
+     - 5, 9, 13 and so on, every chain together
+   * - 1 (shift)
+     - 1 to 8, a second rest for the change of the scan enable
+     - high from edge 5
+     - 9 + g, 13 + g and so on
+
+In the test modes SPI_CS_N does not clear the SPI target, and RST_N does. In capture mode the target then runs one
+transaction with chain 3's pulses for its rising SCK edges. Bit k is sampled from SPI_MOSI on the pulse at edge
+5 + 4k, and SPI_MISO shows bit k of the transaction from that pulse until the next. The status byte reads 0x42 (not
+READY, DRAINED), so a test-mode transaction never raises a request.

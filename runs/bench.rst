@@ -75,13 +75,21 @@ outputs change, the functional logic in capture mode, RST_N and the SRAMs.
    which are the functional latencies counted in pulses.
 3. Back in functional mode, STATUS, IRQ_STATUS, TRIG_PTR, RING_POS, COUNT[5] and FIRST_ADDR[5][0] must show that
    capture, and the memory must still hold the words of step 1, because the SRAMs were disabled.
-4. In capture mode RST_N must clear FREEZE, IRQ, ARMED, TRIGGERED and SPI_MISO within 1 ns. The SPI target, clocked
-   by chain 3, must then shift out status bits 7 and 6 (0 and 1) and zeros during the address and dummy bits.
+4. In capture mode RST_N must clear FREEZE, IRQ, ARMED, TRIGGERED and SPI_MISO within 1 ns. The groups must then
+   rest for four edges, and the SPI target, clocked by chain 3, must raise SPI_MISO for status bit 6 on the second
+   capture pulse (edge 9 after RST_N rises), read status byte 42 and shift out zeros during the address and dummy
+   bits.
 5. A second such transaction raises SCAN_EN after status bit 6 and lowers it after four shifts of chain 3. SPI_MISO
    may change only on chain 3's edges: the common edge in capture, the fourth edge of a rotation in shift, and never
    in the rotation of rest after each change. Status bits 5 and 0 differ from the bits before them and fall on the
    first pulse after each rest, so a missing rest moves their change into it.
-6. After RST_N in functional mode, a functional capture must match the model.
+6. RST_N falls in shift mode, in the rest after SCAN_EN rises, while SPI_MISO holds status bit 6. The outputs must
+   clear within 1 ns, and after the release no output may change in the two rests (edges 1 to 8) and each only on
+   its chain's edge from edge 9 on. The chains shift what the bus brings, so only those edges are judged. A
+   transaction then starts with RST_N in shift mode and lowers SCAN_EN after edge 5, so that the scan enable rises
+   at edge 4 and falls at edge 8 without a shift between. Status bit 6 must come on edge 17, the second pulse after
+   three rests, and the status byte must read 42.
+7. After RST_N in functional mode, a functional capture must match the model.
 
 Each check was seen to fail once on a broken copy of the RTL, with the bench built by Verilator as the bench check
 builds it and run with ``+test=test_modes``:
@@ -92,35 +100,50 @@ builds it and run with ``+test=test_modes``:
    * - Break
      - First failing line
    * - No rest after a SCAN_EN change (tests/cases/scan_enable/no_rest.patch)
-     - SPI_MISO changed to 0 at FCLK edge 62850, edge 4 of a rest rotation
+     - SPI_MISO changed to 0 at FCLK edge 69801, edge 4 of a rest rotation
    * - Stagger gates never in shift (``shift_mode`` taken as 0 in the gate enables)
-     - SPI_MISO changed to 0 at FCLK edge 62851, edge 1 of a shift rotation
+     - SPI_MISO changed to 0 at FCLK edge 69802, edge 1 of a shift rotation
    * - Capture mode gates group g on its shift edge instead of the common edge
-     - output 3 changed at FCLK edge 35940, off the common edge 2 mod 4
+     - output 3 changed at FCLK edge 39012, off the common edge 2 mod 4
    * - SRAM bank enables left on in test mode
      - memory word 0 changed in test mode: c0000000_00000020_80000f00_0000000e, before
-       7215b400_0014001a_610ec000_00130019
+       70971c00_0017001d_602b2000_0015001b
    * - SCK multiplexer's test input tied to 0
      - SPI_MISO did not rise for status bit 6 after RST_N in test mode
    * - SPI_MISO tied to 1 in test mode
-     - output 3 changed at FCLK edge 35943, off the common edge 1 mod 4
+     - output 3 changed at FCLK edge 39015, off the common edge 1 mod 4
    * - RST_N ignored in test mode
      - outputs {TRIGGERED, ARMED, IRQ, FREEZE, SPI_MISO} 10110 1 ns after RST_N fell in test mode
    * - Reset synchronizer not bypassed in test mode
+     - SPI_MISO rose for status bit 6 on edge 11 after RST_N rose, expected edge 9
+   * - RST_N sets the scan-enable register instead of clearing it
+     - SPI_MISO rose for status bit 6 on edge 13 after RST_N rose, expected edge 9
+   * - No rest after RST_N (``quiet`` cleared by it)
+     - SPI_MISO rose for status bit 6 on edge 5 after RST_N rose, expected edge 9
+   * - RST_N starts the rotation at its second edge (``phase`` reset to 0010)
+     - SPI_MISO rose for status bit 6 on edge 8 after RST_N rose, expected edge 9
+   * - RST_N loads the scan-enable register from SCAN_EN
+     - SPI_MISO rose for status bit 6 on edge 13 after RST_N rose, expected edge 17 (step 6)
+   * - SPI_MISO register without reset
+     - outputs {TRIGGERED, ARMED, IRQ, FREEZE, SPI_MISO} 00001 1 ns after RST_N fell in shift mode
+   * - Delayed scan enable without reset (survivor 9 of the default draw)
      - none, the run passes
 
-The last break delays the release by two FCLK edges, which no output shows, because the interface gives no
-latency from RST_N rising to the first group pulse in test mode. The interface also leaves open the following,
-which the run therefore takes from what it sees or leaves unjudged:
+The last break leaves the scan enable high for one FCLK edge after RST_N falls in shift mode. The scan inputs of the
+output multiplexers are tied low in the RTL, and the functional outputs are cleared with RST_N, so no output
+differs. In run F11's final netlist the four chains end in flip-flops with a reset (``encode_addr[21]``,
+``mask_fail[30]``, ``stored_cycle[31]`` and the SPI target's ``shift_in[0]``), so there too every scan output is 0
+while RST_N is low, and the late scan enable shows at no pin. Step 6's edge check is reached first by none of the
+breaks. Run with ``+keep_going``, the phase break fails it too (SPI_MISO changed to 1 at FCLK edge 70418, edge 3 of
+a shift rotation).
 
-- Which edge of a rotation carries the common capture edge, and where the rotation stands after RST_N or a change
-  of TEST_MODE. The run takes the rotation from the first output change (after RST_N the pulses resumed 9 edges
-  after RST_N rose).
-- Whether SPI_CS_N still clears the SPI target in test mode. "Asynchronous resets come straight from RST_N" reads
-  as no, and a transaction framed by SPI_CS_N alone returned status byte C0 instead of 6E, so each test-mode
-  transaction starts with RST_N.
-- The status byte's READY and the data of a read in test mode. After RST_N the status byte read 42 (not READY), so
-  no test-mode transaction reaches a register.
+Steps 4 and 6 hold for a netlist with chains as well: run test_modes with them passes on run F11's synthesized and
+final netlists from three random starts and from all ones, built by Verilator as the gatesim check builds them.
+
+The interface leaves open the following, which the run therefore takes from what it sees or leaves unjudged:
+
+- Which edge of a rotation carries the common capture edge after a change of TEST_MODE. The run takes the rotation
+  from the first output change.
 - What FREEZE, IRQ, ARMED and TRIGGERED show in shift mode before scan insertion.
 - Whether the registers keep their values across a change of TEST_MODE with SCAN_EN low. Steps 2 and 3 rely on it.
 

@@ -1436,6 +1436,51 @@ package botley_cases_pkg;
       wait_bus_drained();
       watch_outputs = 0;
 
+      // RST_N in shift mode, first while the chains shift. In the netlist they shift what the bus brings, so
+      // after the release only the edges are judged: nothing changes in the two rests, and each output changes
+      // only with its chain. Then an SPI transaction that leaves shift mode before any shift, whose status bit 6
+      // times the rests after RST_N.
+      begin_case("test modes: RST_N in shift mode");
+      push_idle(400);
+
+      // Restart the SPI target, so that SPI_MISO holds status bit 6 through the rest after SCAN_EN rises
+      @(fclk_rose);
+      #(2.0);
+      reset_asserted();
+      #(4 * period);
+      reset_released();
+      start = edge_no + 1;
+      while (edge_no < start + 8) @(fclk_rose);
+      #(2.0);
+      SCAN_EN = 1;
+      -> pins_changed;
+      while (edge_no < start + 13) @(fclk_rose);
+      #(2.0);
+      checks++;
+      if (out_miso !== 1'b1) fail("SPI_MISO was not high for status bit 6 in the rest before RST_N in shift mode");
+
+      // RST_N in the rest, then the two rests and the shift
+      reset_asserted();
+      #(1.0);
+      checks++;
+      if ({out_triggered, out_armed, out_irq, out_freeze, out_miso} !== 5'b00000)
+        fail($sformatf("outputs {TRIGGERED, ARMED, IRQ, FREEZE, SPI_MISO} %b 1 ns after RST_N fell in shift mode",
+                       {out_triggered, out_armed, out_irq, out_freeze, out_miso}));
+      #(4 * period - 1.0);
+      reset_released();
+      start = edge_no + 1;
+      rotation_phase = start % 4;
+      schedule_from(start, SCHEDULE_REST);
+      schedule_from(start + 4, SCHEDULE_REST);
+      schedule_from(start + 8, SCHEDULE_SHIFT);
+      watch_outputs = 1;
+      wait_edges(40);
+      $display("  RST_N rose before FCLK edge %0d, SPI_MISO changed on FCLK edges %s", start, miso_changes(start));
+      test_spi(8'h03, 16'hFFFF, 1, 1, 0, 1);
+      $display("  status byte %02h, word %08h", spi_status, spi_rdata[0]);
+      watch_outputs = 0;
+      wait_bus_drained();
+
       // back to functional mode; the shift left the flip-flops unknown in the netlist
       begin_case("test modes: functional mode after test mode");
       @(fclk_rose);

@@ -872,9 +872,13 @@ package botley_host_pkg;
       return e;
     endfunction
 
-    // The scan output multiplexers switch at the first edge of a rest.
+    // The scan output multiplexers switch at the first edge of a rest. Two rests can follow each other, as after
+    // RST_N in shift mode, so each rest is a schedule entry of its own.
     function bit rest_starts(input int e);
-      return schedule_at(e) == SCHEDULE_REST && schedule_at(e - 1) != SCHEDULE_REST;
+      foreach (schedule_edge[i]) begin
+        if (schedule_edge[i] == e && schedule_kind[i] == SCHEDULE_REST) return 1;
+      end
+      return 0;
     endfunction
 
     function bit [4:0] outputs_now();
@@ -932,17 +936,21 @@ package botley_host_pkg;
     endtask
 
     // One SPI transaction clocked by chain 3's pulses, with SCK held low. In test mode the SPI target is
-    // cleared by RST_N and not by SPI_CS_N, so the transaction starts with an RST_N pulse. Where the group
-    // pulses resume after RST_N is not known, so MOSI stays at the opcode's leading zeros until SPI_MISO
-    // rises for status bit 6, whose edge gives the capture rotation. From then on bit k is driven 3 ns after
-    // the pulse of bit k - 1, and SPI_MISO is read 3 ns after the pulse of bit k, once its register has
-    // loaded the top bit. With check, the zeros during the address and dummy bits are judged.
+    // cleared by RST_N and not by SPI_CS_N, so the transaction starts with an RST_N pulse. The groups rest for
+    // four edges after RST_N rises and capture from edge 5, and SPI_MISO must rise for status bit 6 on the
+    // second pulse, edge 9. With from_shift, SCAN_EN is high at RST_N and falls after edge 5: the scan enable
+    // rises at edge 4 and falls at edge 8, each change with its rest, so the capture starts at edge 13 and
+    // status bit 6 comes at edge 17, and no chain has shifted. MOSI stays at the opcode's leading zeros until
+    // then. From then on bit k is driven 3 ns after the pulse of bit k - 1, and SPI_MISO is read 3 ns after the
+    // pulse of bit k, once its register has loaded the top bit. With check, the zeros during the address and
+    // dummy bits are judged, and without a shift the status byte must read 42.
     task test_spi(input bit [7:0] opcode, input bit [15:0] address, input int words, input bit check,
-                  input int shift_bits = 0);
+                  input int shift_bits = 0, input bit from_shift = 0);
       bit is_read = opcode == 8'h03;
       int bits = 24 + (is_read ? 8 : 0) + 32 * words;
       int pulse;
       int released;
+      int first_pulse;
       bit [31:0] word_in = 0;
       logic miso;
       bit watching;
@@ -964,9 +972,22 @@ package botley_host_pkg;
       #(4 * period - 1.0);
       reset_released();
       released = edge_no + 1;
-      rotation_phase = -1;
-      schedule_from(released, SCHEDULE_ANY);
+      rotation_phase = released % 4;
+      schedule_from(released, SCHEDULE_REST);
+      first_pulse = released + 4;
+      if (from_shift) begin
+        schedule_from(released + 4, SCHEDULE_REST);
+        schedule_from(released + 8, SCHEDULE_REST);
+        first_pulse = released + 12;
+      end
+      schedule_from(first_pulse, SCHEDULE_CAPTURE);
       watch_outputs = watching;
+      if (from_shift) begin
+        while (edge_no < released + 4) @(fclk_rose);
+        #(2.0);
+        SCAN_EN = 0;
+        -> pins_changed;
+      end
 
       // status bit 7 is 0 and bit 6 is 1
       do begin
@@ -978,11 +999,13 @@ package botley_host_pkg;
         end
       end while (out_miso !== 1'b1);
       pulse = edge_no;
-      rotation_phase = pulse % 4;
-      schedule_from(released, SCHEDULE_CAPTURE);
       spi_status[7:6] = 2'b01;
-      $display("  SPI_MISO rose for status bit 6 at FCLK edge %0d, %0d edges after RST_N rose", pulse,
+      $display("  SPI_MISO rose for status bit 6 at FCLK edge %0d, edge %0d after RST_N rose", pulse,
                pulse - released + 1);
+      checks++;
+      if (pulse != first_pulse + 4)
+        fail($sformatf("SPI_MISO rose for status bit 6 on edge %0d after RST_N rose, expected edge %0d",
+                       pulse - released + 1, first_pulse + 4 - released + 1));
 
       // Shift from status bit 5 on. The rest leaves status bit 5, a 0 after this 1, for chain 3's first shift.
       if (shift_bits > 0) begin
@@ -1025,6 +1048,7 @@ package botley_host_pkg;
       SPI_MOSI = 0;
       -> pins_changed;
       last_cs_rise = $realtime;
+      if (check && shift_bits == 0) expect_value("status byte of a test-mode transaction", 8'h42, spi_status);
     endtask
 
     // plusargs, read before the clock starts

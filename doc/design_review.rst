@@ -75,7 +75,8 @@ have been run.
      - Medium
      - POST_LIMIT is raised to PRE_DEPTH + RESERVE + 1 at arming.
      - Bench runs freeze and ring: minimum post region with full records every cycle and with compact records, and
-       at the top of memory, ERR_OVERRUN checked and asserted in the allocator.
+       at the top of memory, ERR_OVERRUN checked and asserted in the allocator. The post-limit proof
+       (``make check-post-limit``) shows that no word reaches POST_LIMIT in functional mode.
    * - R9
      - MISO launches on the falling SCK edge and the input pad's fall arc is 0.68 to 0.76 ns. With the SCK test mux
        at the southwest clock root, SCK would cross the die twice (about 2 ns), leaving 0.5 ns of the 10.

@@ -3,8 +3,8 @@ Testbench runs
 
 The self-checking testbench (tb/, model/) has ten runs. Each checks every memory word that a capture wrote, the
 counters and registers over SPI, and the pins at their exact edges, against the reference model. Run test_modes
-checks the test modes at the pins. The seconds below are from ``signoff run signoff/botley.toml --only
-lock,design,bench -j 2`` on a loaded machine, 28.7 s for all runs together.
+checks the test modes at the pins. The seconds below are the simulators' wall times in ``signoff run
+signoff/botley.toml --only bench -j 4`` on a loaded machine, 27.8 s for the bench check.
 
 .. list-table::
    :header-rows: 1
@@ -13,38 +13,38 @@ lock,design,bench -j 2`` on a loaded machine, 28.7 s for all runs together.
      - Seconds
      - Covers
    * - workload
-     - 0.9
+     - 0.8
      - Full records every cycle, trigger, post region to the full freeze, then a limit freeze
    * - registers
-     - 2.7
+     - 2.9
      - Reset values, SPI protocol, status byte (R4), SPI_CS_N rising with the last edge at 20 FCLK phases (R6),
        IRQ, clamping
    * - records
-     - 4.4
+     - 4.8
      - Fail densities, record kinds and packing, trigger placements (R1), trigger on a passing vector (S6)
    * - ring
-     - 2.3
+     - 2.6
      - Wrap, RING_POS and WRAPPED with an earlier capture's words (S1), PRE_DEPTH 1 and 4090, PRE_DEPTH-only change
        (S5), arming before DRAINED (S2)
    * - freeze
-     - 8.6
+     - 8.2
      - Each cause and causes in one cycle, STOP during traffic, writes during capture, minimum post region (R8),
        reads around the drain (S2)
    * - long
-     - 2.3
+     - 2.5
      - Single-channel fails over 67,000 cycles decoded from memory alone (R2), a 32-word ring of compact records
        (S4)
    * - resets
-     - 2.7
+     - 3.2
      - Each reset in mid-traffic, minimum lengths alone and together from a random start, RST_N in each cycle of a
        write, a read and the opcode (R7)
    * - random, seeds 1 and 2
-     - 2.0 and 1.7
+     - 2.0 and 1.9
      - Random configurations, streams and writes during capture
    * - test_modes
-     - 1.1
-     - Capture and shift mode: output edges by group, latencies in capture pulses, SRAMs disabled, RST_N, SPI on
-       chain 3's clock, the rest after each SCAN_EN change
+     - 1.2
+     - Capture and shift mode: output edges by group, latencies in capture pulses, SRAMs disabled, RST_N in
+       capture and in shift mode with the rests after it, SPI on chain 3's clock, the rest after each SCAN_EN change
 
 Figures: ``bench_throughput_pct`` 100 (2995 of 2995 valid vectors recorded before the memory filled) and
 ``bench_freeze_latency_cycles`` 7 (limit freeze 5, full freeze 7) in zero-delay RTL.
@@ -150,8 +150,10 @@ The interface leaves open the following, which the run therefore takes from what
 Coverage and mutants
 --------------------
 
-The figures below come from ``signoff run signoff/botley.toml --only coverage,mutants -j 2``, with ``--seed 2`` or
-``--seed 3`` for the other draws, before and after run test_modes was added.
+The figures below are for the RTL of commit ``322de05``, with the bench of commit ``7c58093`` (before) and with the
+bench of this record (after). They come from ``signoff run signoff/botley.toml --only coverage,mutants -j 4``, with
+``--seed 2`` or ``--seed 3`` for the other draws. The default draw before is sign-off S11, and seed 2 before was run
+with ``--only mutants -j 2``, without coverage.
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +164,9 @@ The figures below come from ``signoff run signoff/botley.toml --only coverage,mu
      - All modules
      - Control logic
      - Survivors
-   * - default seed, before
-     - 98.77%
-     - 96.45%
+   * - default seed, before (S11)
+     - 99.69%
+     - 98.58%
      - 27 of 30
      - 19 of 20
      - 3, 8, 9, 107
@@ -175,11 +177,11 @@ The figures below come from ``signoff run signoff/botley.toml --only coverage,mu
      - 19 of 20
      - 3, 8, 9, 107
    * - seed 2, before
-     - 98.77%
-     - 96.45%
-     - 28 of 30
+     - not run
+     - not run
+     - 30 of 30
      - 17 of 20
-     - 7, 14, 92, 99, 104
+     - 92, 99, 104
    * - seed 2, after
      - 99.69%
      - 98.58%
@@ -187,32 +189,53 @@ The figures below come from ``signoff run signoff/botley.toml --only coverage,mu
      - 17 of 20
      - 92, 99, 104
    * - seed 3, before
-     - 98.77%
-     - 96.45%
-     - 24 of 30 (under the bar of 26)
+     - 99.69%
+     - 98.58%
+     - 28 of 30
      - 19 of 20
-     - 2, 6, 10, 12, 26, 29, 92
+     - 6, 11, 92
    * - seed 3, after
      - 99.69%
      - 98.58%
-     - 27 of 30
+     - 28 of 30
      - 19 of 20
-     - 6, 10, 29, 92
+     - 6, 11, 92
 
-Run test_modes catches every test-mode survivor of seeds 2 and 3: the rest after a SCAN_EN change (seed 2, 7),
-the SCK multiplexer's test input (seed 2, 14, and seed 3, 12), the stagger gates in shift (seed 3, 2) and SPI_MISO
-in test mode (seed 3, 26). The lines still not covered are count saturation, the overrun path, an allocator branch
-and one branch of the register file.
+Lines are 650 of 652 and branches 278 of 282 in every run. The new checks of run test_modes catch no mutant of these
+draws that the runs did not catch already. On the RTL before commit ``322de05``, adding run test_modes took lines
+from 98.77% to 99.69% and branches from 96.45% to 98.58%, and caught the test-mode survivors of that RTL's draws.
 
-Survivors 3, 8 and 107 of the default draw were each run against a mutated copy of the RTL and changed no output:
-``request_data[20]`` changes only after the SCK side has seen the acknowledge, the inverted clock of one entry gate
-loads the same stable data half a cycle early behind its valid bit, and ``read_bank`` reloads the same bank on every
-idle cycle. Survivor 9 leaves the delayed scan enable without reset. It differs only when RST_N falls in shift mode,
-for one FCLK edge, which the interface does not describe. Survivors 6 and 29 of seed 3 move DRAINED one or two
-edges earlier, inside the interface's allowance of 8. Survivor 10 of seed 3 leaves the mask stage's fail vector
-without reset. Its valid bit is reset, and no run shows a difference. Survivor 92 of seed 3 and
-104 of seed 2 act on writes blocked at POST_LIMIT, which the design never makes, as the proof below shows. Survivors 92 and 99 of seed 2 act in
-the FCLK side's read data and the SPI fetch, outside the test modes, and have no test yet.
+What is not covered is count saturation (``rtl/botley_channel.sv:36``), an access that waits out the arm pulse
+(``rtl/botley_regs.sv:210``), and the write at POST_LIMIT: the allocator's branch for it
+(``rtl/botley_allocator.sv:124``) and the ERR_OVERRUN path (``rtl/botley_regs.sv:427``). The proof under Writes at
+POST_LIMIT shows that the last two cannot be reached in functional mode.
+
+Each survivor was judged as follows.
+
+- Default draw, 3, 8 and 107: each was run against a mutated copy of the RTL and changed no output.
+  ``request_data[20]`` changes only after the SCK side has seen the acknowledge, the inverted clock of one entry
+  gate loads the same stable data half a cycle early behind its valid bit, and ``read_bank`` reloads the same bank
+  on every idle cycle.
+- Default draw, 9: the delayed scan enable without reset falls one FCLK edge late when RST_N falls in shift mode.
+  The interface now says that it falls at once, and run test_modes checks RST_N in shift mode, but no pin shows
+  the difference (see Test modes above).
+- Seed 2, 92: every performed write clears the FCLK side's read data. The SCK side loads that register only once
+  the acknowledge of its own read request is back, and the requests are performed one at a time, so a read or
+  RST_N has always written it since the last write. By this argument no input sequence shows the mutant at a pin.
+  It has not been proved.
+- Seed 2, 99: at the start of each later word of a read, the SCK side no longer notes whether it raised the fetch of
+  the next word, so the word after a fetch that was still outstanding is loaded from the read data instead of 0. With
+  SCK at most 12.5 MHz and FCLK running at 100 MHz, every fetch is back within the dummy bits or the word that the
+  interface allows for it, so no case within the interface can show it. With a copy of the bench that stops FCLK for
+  1.5 us from just after the address of a three-word read of IRQ_ENABLE (5), PRE_DEPTH and POST_LIMIT, the RTL
+  returned 00000000 00000000 00001000 and the mutant 00000000 00000005 00001000. The interface does not say what a
+  read returns when FCLK stops, so no run tests it.
+- Seed 2, 104, and seed 3, 92: both act only on a write blocked at POST_LIMIT, which the proof below shows cannot
+  occur in functional mode.
+- Seed 3, 6: ``settled`` rises at drain count 2 instead of 3, so DRAINED rises one edge earlier, inside the
+  interface's allowance of 8. Among the proof's invariants is that no record is left in the commit and encoder
+  stages from drain count 2 on, so the early flush loses no record.
+- Seed 3, 11: the mask stage's fail vector without reset. Its valid bit is reset, and no run shows a difference.
 
 Writes at POST_LIMIT
 --------------------
@@ -226,11 +249,11 @@ FCLK side are free, so the proof covers any register write or arming at any FCLK
 which is exact for the stagger gates in functional mode. The RTL's own assertions are removed and only the harness's
 are proved.
 
-The proof rests on the count of words still to come. A pipeline stage (commit, encoder stage, encoder output) holds at
-most one record of at most two halves, the packer at most one half and one word, so the crossing word can be followed
-by at most five words: four records and the flushed half. The full freeze stops the commits at the next edge, and
-RESERVE (5) leaves exactly that room. The harness asserts this bound, the clamped region sizes and the draining rules
-as invariants, which makes the property inductive.
+The proof rests on the count of words still to come. When the crossing word leaves the packer, the commit and
+encoder stages can hold three records, and one more is committed at that edge, the last before the full freeze
+blocks the commits. Four full records and the half that the packer may hold make at most five words, and RESERVE (5)
+leaves exactly that room. The harness asserts this bound, the clamped region sizes and the draining rules as
+invariants, which makes the property inductive.
 
 .. list-table::
    :header-rows: 1

@@ -190,6 +190,10 @@ outside the Idle and Stopped states sets ERR_MEM_READ). A write word that comple
 still outstanding is dropped, which cannot happen at 12.5 MHz. Back-to-back transactions need no gap beyond the 80 ns of
 SPI_CS_N high.
 
+FCLK must keep running at 100 MHz during every SPI transaction, because the FCLK side performs each access. A read
+with FCLK stopped returns 0 for any word whose fetch has not been acknowledged when its first bit is shifted out, and
+no status bit shows it.
+
 Registers
 ---------
 

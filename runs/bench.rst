@@ -228,8 +228,9 @@ Each survivor was judged as follows.
   SCK at most 12.5 MHz and FCLK running at 100 MHz, every fetch is back within the dummy bits or the word that the
   interface allows for it, so no case within the interface can show it. With a copy of the bench that stops FCLK for
   1.5 us from just after the address of a three-word read of IRQ_ENABLE (5), PRE_DEPTH and POST_LIMIT, the RTL
-  returned 00000000 00000000 00001000 and the mutant 00000000 00000005 00001000. The interface does not say what a
-  read returns when FCLK stops, so no run tests it.
+  returned 00000000 00000000 00001000 and the mutant 00000000 00000005 00001000. That copy of the bench was not kept.
+  The interface now requires FCLK to run during every SPI transaction and says what a read returns when it does not,
+  so a run that stops FCLK would test a use outside the interface. The survivor stays listed.
 - Seed 2, 104, and seed 3, 92: both act only on a write blocked at POST_LIMIT, which the proof below shows cannot
   occur in functional mode.
 - Seed 3, 6: ``settled`` rises at drain count 2 instead of 3, so DRAINED rises one edge earlier, inside the

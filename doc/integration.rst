@@ -12,7 +12,7 @@ record.
 Pads and supplies
 -----------------
 
-Every pad position, pad cell and bond pad is listed in Botley pins. There are 70 signal pads and 20 supply pads,
+Every pad position, pad cell and bond pad is listed in the Botley pin list. There are 70 signal pads and 20 supply pads,
 and every edge carries core supply pads, so you can feed VDD and VSS from all four sides.
 
 .. list-table::

@@ -376,27 +376,49 @@ while {[gets $report line] >= 0} {
 close $report
 puts "eco: $buffered drivers over their capacitance limit buffered"
 
-# Buffer every load pin whose extracted slew is over its limit, beside the pin. Bank 2's
-# A_DIN[6] (limit 0.5952 ns) read 0.6175 ns at the slow corner in run F11.
+# Mend every pin whose extracted slew is over its limit. A driver over its own limit gets a
+# buf_8 at its pin, which takes over the net's wire; in run F12 an sg13g2_nor2_1 drove 1 mm
+# (3.6 ns against 2.5 ns), and buffers at its far load only grew a chain. A load pin over a
+# tighter limit than its driver's, such as bank 2's A_DIN[6] (0.6175 against 0.5952 ns in run
+# F11), gets a buf_4 beside it.
 set report_file $::env(REPORTS_DIR_ABS)/eco_${round}_${mode}_slew.rpt
 report_check_types -max_slew -violators -digits 4 > $report_file
 set report [open $report_file]
-set slew_buffers 0
+set slew_pins {}
 while {[gets $report line] >= 0} {
   if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
     error "eco: unread line in $report_file: $line"
   }
-  set pin [sta::find_pin $name]
-  set iterm [sta::sta_to_db_pin $pin]
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
   if {$iterm eq "NULL" || [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]
-      || [[$iterm getNet] getSigType] eq "CLOCK" || ![$iterm isInputSignal]} continue
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [pin_corner $iterm] \
-    -buffer_name slew_buffer -net_name slew_net
-  incr slew_buffers
+      || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+  lappend slew_pins $iterm
 }
 close $report
-puts "eco: $slew_buffers load pins over their slew limit buffered"
+set slow_drivers {}
+foreach iterm $slew_pins {
+  if {[$iterm isOutputSignal]} {
+    lappend slow_drivers $iterm
+  }
+}
+set slow_nets [lmap iterm $slow_drivers {$iterm getNet}]
+set slow_loads {}
+foreach iterm $slew_pins {
+  if {[$iterm isInputSignal] && [$iterm getNet] ni $slow_nets} {
+    lappend slow_loads $iterm
+  }
+}
+foreach iterm $slow_drivers {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $name]] \
+    -location [pin_corner $iterm] -buffer_name slew_buffer -net_name slew_net
+}
+foreach iterm $slow_loads {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -location [pin_corner $iterm] -buffer_name slew_buffer -net_name slew_net
+}
+puts "eco: slew over the limit at [llength $slow_drivers] drivers and [llength $slow_loads] load pins, each buffered"
 
 # Slew, capacitance and fanout first: the nets led round the SRAM block broke them after
 # the route (410 slew and 135 capacitance misses at the slow corner in run S2)
@@ -423,11 +445,15 @@ proc legalize_around {locked} {
     $inst setPlacementStatus PLACED
   }
 }
+# A resized cell that the tree stage made FIRM, such as the SCK multiplexer, is freed first:
+# in run F12 the wider mux2_2 kept its place and overlapped a diode (sign-off's placement check).
 set unchanged {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set resized [expr {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]}]
+  if {$resized && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  } elseif {[dict exists $before $name] && !$resized && [$inst getPlacementStatus] eq "PLACED"} {
     lappend unchanged $inst
   }
 }

@@ -36,7 +36,7 @@ if {[info exists ::env(CASE)]} {
 # database holds it (synthesized), the first stage that holds it (origin) and, for wire
 # buffers and inverter copies, whether it lies on the clock network (clock). Every instance
 # must match exactly one rule.
-set repair_names {^(fanout|wire|load_slew|max_cap|rebuffer|split|clone)\d+$}
+set repair_names {^(fanout|wire|load_slew|max_cap|rebuffer|split|clone|stage_buffer)\d+$}
 set clock_names {^(clkbuf_.*|clock_g\d+_[A-Z]_(root|trunk\d+)|clock_split\d+|eco_clock_(far|split)\d+|sck_test_trunk\d+|group_root\d+|max_length\d+)$}
 set classes {
   logic {Synthesized logic and scan flip-flops}
@@ -56,7 +56,7 @@ set classes {
   clock_delay {Clock delay cells}
     {!$synthesized && [regexp {^(clock_delay|sck_test_delay)\d*$} $leaf]}
   hold {Hold cells}
-    {!$synthesized && [regexp {^hold\d+$} $leaf]}
+    {!$synthesized && [regexp {^hold(_eco)?\d+$} $leaf]}
   cts_repair {Repair buffers after the clock tree}
     {!$synthesized && [regexp $repair_names $leaf] && !$clock && $origin > $place_column && $origin <= $cts_column}
   detour {Detour buffers round the SRAM block}
@@ -66,7 +66,7 @@ set classes {
   eco_repair {Repair buffers of the ECO}
     {!$synthesized && [regexp $repair_names $leaf] && !$clock && $origin > $routed_column}
   electrical {Electrical buffers of the ECO}
-    {[regexp {^capacitance_buffer\d+$} $leaf]}
+    {[regexp {^(capacitance|slew)_buffer\d+$} $leaf]}
   diode {Antenna diodes}
     {$type eq "CORE_ANTENNACELL" && [regexp {^(antenna|sram)_diode\d+$} $leaf]}
   sram {SRAMs}

@@ -362,11 +362,10 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
      - ``write_verilog`` of the final database
      - Ports and instances of each master in the database
      - None. 203,756 instances of 74 masters
-   * - botley.spef
-     - The flow's extraction at nominal RC
-     - Routed nets of the database, and sign-off's typical extraction
-     - None. 40,846 nets, the routed nets (the 70 port nets join pad and bond pad by abutment and have no wire),
-       774.1 pF, the same as sign-off's
+   * - botley_slow.spef, botley_typical.spef, botley_fast.spef
+     - The flow's extraction, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
+     - Routed nets of the database, and sign-off's extraction at the same corner
+     - SPEF_FIGURES
    * - botley_func.sdc, botley_shift.sdc, botley_capture.sdc
      - ``write_sdc`` after reading each mode's constraints, one mode in each session
      - Read into the database alone, and its clocks and worst slack against the mode's own constraints
@@ -385,8 +384,8 @@ Note the following when you use the views:
 * Its input constraints include the delay of the sg13g2_buf_4 that the constraints put in front of each input
   (0.23 ns at the slow corner and 0.10 ns at the fast corner for a falling edge, run F11). Do not put another
   driver in front of the model, or you count it twice.
-* The SPEF is at nominal RC. Sign-off's slow and fast parasitics are the same extraction with the capacitance
-  scaled by 1.12 and 0.88 in the C_UNIT line.
+* Each corner's SPEF is the same extraction, with the capacitance scaled in its C_UNIT line (1.12 at the slow
+  corner, 1 at the typical corner and 0.88 at the fast corner), as sign-off's parasitics are.
 * The netlist holds every cell of the die, fill cells, bond pads, pad fillers and antenna diodes included, which
   have no logic model. Leave them out before you simulate it.
 * The Liberty's cell area (6,272,782.5 um2) is not the die area (8,827,316 um2).

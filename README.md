@@ -25,8 +25,15 @@ setup and capacitance misses of run F6, which no longer fail and are gone from t
 runs/signoff.csv, since rewritten from F11. Antenna (1 net) and the routing top_layer 'tool:' row stay open, and
 the own clock tree check's skew misses at the slow corner, each with its row in `signoff/pending`.
 
-The figures below come from run F11 with sign-off S11 (flow of commit `857f480`, RTL of commit `322de05`,
-bench of commit `7c58093`) unless a run names another.
+Since S11 the ECO times and repairs on sign-off's view (runs/correlation.rst, runs/pass6.rst): hold delay cells,
+slew buffers, faster drivers on the limit loop and a trimmed SCK tree from the extracted parasitics, a second route
+where a route leaves a gate over the antenna ratio, and a final timing of every mode and corner that fails the stage
+on a miss. The clock tree check now reads the corner's SPEF. Run F12 (a clean build at commits `926b8ac` and
+`d1af985`) met setup and hold in every mode and corner in that final timing, and its sign-off, stopped after the
+first checks, failed placement on one overlap (the resized SCK multiplexer), which commit `ea970ea` mends with a
+slew miss that F12 also had. Run F13 resumes F12's build folder at `ea970ea` from the ECO on. Until its sign-off is
+recorded, the figures below remain those of run F11 with sign-off S11 (flow of commit `857f480`, RTL of commit
+`322de05`, bench of commit `7c58093`) unless a run names another.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|

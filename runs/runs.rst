@@ -287,3 +287,30 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - DRC and LVS clean, no router marker; 1 antenna net; 1 slew pin (slow)
      - 882,103 (sign-off)
      - pass5.rst
+   * - T3 ECO round 6 (shift) with the new flow/eco.tcl on F11's fifth round (trial)
+     - One ECO round
+     - +0.368 / +0.405 / +0.745
+     - 0
+     - +0.126 (slow, shift and capture), +0.028 fast (capture)
+     - 0
+     - no antenna pin after the route; insertion 3.500 ns in shift (slow)
+     - not recorded
+     - pass6.rst
+   * - T4 ECO round 5 (func) with the new flow/eco.tcl on F11's fourth round (trial)
+     - One ECO round
+     - +0.859 / not timed / not timed
+     - 0
+     - +0.200 func slow, +0.052 func fast; -0.278 shift slow (mended by the shift rounds)
+     - 0
+     - 6 antenna pins after the route, 0 after the second route; A_DIN[6] buffered
+     - not recorded
+     - pass6.rst
+   * - F12 clean build, the route at commit 926b8ac and the ECO on sign-off's view at d1af985
+     - GDS; sign-off stopped after its first checks
+     - ECO check: +1.049 / +1.129 / +1.129
+     - 0
+     - +0.059 slow, +0.052 fast (func and shift), +0.033 fast (capture)
+     - 0
+     - placement overlap at the resized SCK multiplexer; one allocator driver over its slew and capacitance limits
+     - not recorded
+     - pass6.rst

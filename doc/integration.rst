@@ -5,9 +5,8 @@ Botley is a 32-channel fail capture memory in IHP SG13G2, delivered as a die of 
 90 pads, a seal ring and fill. It takes one fail vector per FCLK cycle at 100 MHz from the tester's fail bus, and you
 configure it and read its results over SPI. What the pins and registers do is specified in Botley interface.
 
-The figures come from run F11, the run of record, and from its sign-off S11, as each table or sentence names them.
-The design is not signed off yet (see Sign-off status), and the figures will be replaced from the next run of
-record.
+The figures come from run F13, the run of record, and from its sign-off S13, as each table or sentence names them.
+The design is not signed off yet (see Sign-off status).
 
 Pads and supplies
 -----------------
@@ -71,7 +70,7 @@ and every edge carries core supply pads, so you can feed VDD and VSS from all fo
      - 3.3 V
      - 3.0 V (slow), 3.6 V (fast)
 
-The 65 inputs use sg13g2_IOPadIn and the 5 outputs sg13g2_IOPadOut16mA (run F11).
+The 65 inputs use sg13g2_IOPadIn and the 5 outputs sg13g2_IOPadOut16mA (run F13).
 
 Clocks
 ------
@@ -104,7 +103,7 @@ Resets
 
 In the test modes RST_N clears every register directly. The constraints time it like a fail bus input launched at
 the FCLK edge (input delay 0 ns), reaching every register within one FCLK period, so change RST_N right after an
-FCLK edge there (recovery slack +0.737 ns at the slow corner in shift and capture, S11). SPI_CS_N does not clear
+FCLK edge there (recovery slack +1.060 ns at the slow corner in shift and capture, S13). SPI_CS_N does not clear
 the SPI target in the test modes, so begin each test-mode transaction with RST_N.
 
 Port timing
@@ -112,7 +111,7 @@ Port timing
 
 The constraints time each port against its clock at the pad with 5% derate, 0.3 ns setup uncertainty and 0.05 ns
 hold uncertainty. The table gives the budget of each port group and its worst sign-off slack over the three
-corners in func mode (S11).
+corners in func mode (S13).
 
 .. list-table::
    :header-rows: 1
@@ -125,35 +124,35 @@ corners in func mode (S11).
    * - FB_DATA, FB_ADDR, FB_VALID, FB_TRIG
      - Rising FCLK
      - Changes no earlier than 1.0 ns and settles no later than 4.5 ns after the edge
-     - +3.996 ns (FB_ADDR[1], slow)
-     - +0.293 ns (FB_DATA[19], slow)
+     - +4.004 ns (FB_ADDR[1], slow)
+     - +0.054 ns (FB_ADDR[22], slow)
    * - SPI_MOSI
      - Falling SCK, sampled on the rising edge
      - Changes no earlier than the falling edge and settles no later than 32 ns after it
-     - +5.804 ns (slow)
-     - +39.953 ns (fast)
+     - +5.597 ns (slow)
+     - +40.047 ns (fast)
    * - SPI_CS_N
      - Falling SCK
      - As SPI_MOSI, into the asynchronous clears of the SPI target
-     - +3.758 ns recovery (slow)
-     - +0.476 ns removal (fast)
+     - +3.574 ns recovery (slow)
+     - +0.529 ns removal (fast)
    * - SPI_MISO
      - Falling SCK launches, rising edge samples
      - Settled no later than 10 ns after the falling edge (output delay 30 ns)
-     - +2.023 ns (slow)
-     - +42.506 ns (fast)
+     - +2.033 ns (slow)
+     - +42.504 ns (fast)
    * - FREEZE, IRQ, ARMED, TRIGGERED
      - Rising FCLK
      - Output within 12 ns of the edge
-     - +1.994 ns (TRIGGERED, slow)
-     - +2.874 ns (FREEZE, fast)
+     - +2.260 ns (TRIGGERED, slow)
+     - +2.843 ns (FREEZE, fast)
 
-Taken back to the pads, those slacks mean the following, uncertainty and derate included (S11):
+Taken back to the pads, those slacks mean the following, uncertainty and derate included (S13):
 
-* Hold each fail bus input stable from 1.50 ns before to 0.71 ns after the rising FCLK edge that samples it.
-* SPI_MOSI must be valid 2.20 ns before the rising SCK edge, and it may change from the falling edge on.
-* SPI_MISO changes between 2.56 ns (fast) and 7.68 ns (slow) after the falling SCK edge.
-* FREEZE, IRQ, ARMED and TRIGGERED change no earlier than 2.92 ns (fast) and settle no later than 9.71 ns (slow)
+* Hold each fail bus input stable from 1.50 ns before to 0.95 ns after the rising FCLK edge that samples it.
+* SPI_MOSI must be valid 2.40 ns before the rising SCK edge, and it may change from the falling edge on.
+* SPI_MISO changes between 2.55 ns (fast) and 7.67 ns (slow) after the falling SCK edge.
+* FREEZE, IRQ, ARMED and TRIGGERED change no earlier than 2.89 ns (fast) and settle no later than 9.44 ns (slow)
   after the FCLK edge that loads their registers. Sample them on the second rising FCLK edge after that edge, or
   later. With that rule FREEZE is sampled high at most 8 FCLK edges after the edge that sampled the vector that
   crossed a limit (7 in zero-delay simulation, bench run workload).
@@ -234,13 +233,13 @@ RTL only, never on a netlist with delays.
      - 1818 and one lockup latch
      - pass
 
-The chain lengths and the shift simulation are from run F11. Drive SCAN_IN[g] and sample SCAN_OUT[g] around the
+The chain lengths and the shift simulation are from run F13. Drive SCAN_IN[g] and sample SCAN_OUT[g] around the
 shift of chain g with the fail bus and status output timing above. A full load of the longest chain takes 1818
-rotations, 72.7 us at 100 MHz. In shift the latest scan output settles 10.29 ns after its FCLK edge at the slow
-corner (IRQ, setup slack +1.409 ns, S11), so sample scan outputs on the second rising edge as well.
+rotations, 72.7 us at 100 MHz. In shift the latest scan output settles 10.15 ns after its FCLK edge at the slow
+corner (IRQ, setup slack +1.552 ns, S13), so sample scan outputs on the second rising edge as well.
 
-Hold SPI_MOSI and SPI_CS_N steady while you scan. In shift and capture the hold check from SPI_MOSI into
-u_spi/is_read misses by 0.273 ns at the slow corner (S11), and it meets at the typical and fast corners.
+Hold SPI_MOSI and SPI_CS_N steady while you scan. In shift and capture SPI_MOSI is timed against FCLK like a fail
+bus input, with a hold slack of +0.157 ns at the slow corner (S13).
 
 Power and IR drop
 -----------------

@@ -91,3 +91,92 @@ sign-off would have reported: an sg13g2_nor2_1 in the allocator (_1241_) drove 1
 every new buffer stood at the far end again, so five buffers grew in a chain there. The ECO now frees a resized FIRM
 cell before it legalizes, and buffers a driver over its own slew limit at its pin, and a load pin only where its
 driver meets its limit (commit ea970ea). Antenna passed in F12's sign-off; only the stale pending row failed.
+
+Run F13, the run of record
+--------------------------
+
+F13 resumed F12's build folder. ``make signoff NUM_CORES=7`` at commit ea970ea took the stages through the route by
+content and ran the ECO again (4946 s) and the GDS (411 s); its sign-off was stopped after 20 checks because the
+pending list still held the four rows that F13 had closed (sign-off reported nothing failing under each). Commit
+06836a0 removed them, and ``make signoff NUM_CORES=7`` there went on from the GDS to ``signoff run`` (S13) and the
+own checks. The flow files that each stage reads are the same at 926b8ac, ea970ea and 06836a0 from that stage on.
+
+The ECO's rounds, each starting from the extraction of the round before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Worst setup / hold before (ns)
+     - What it did
+   * - 1 func
+     - -1.29 / -0.01
+     - 28 clock splits, 71 diodes, 30 FCLK delay cells, 89 slow drivers (21 resized, 68 buffered), 51 hold delay
+       cells, 234 capacitance buffers, slew buffers at 3 drivers and 2 load pins; 1079 nets routed again, then 28
+       and 3 gate pins over the antenna ratio routed again
+   * - 2 shift
+     - -0.42 / -0.22
+     - SCK multiplexer to mux2_2, 3 SCK delay cells taken out, 17 hold delay cells, 48 capacitance buffers, 1 slew
+       buffer; 174 nets, then 9 and 3 antenna pins
+   * - 3 func
+     - +0.31 / +0.01
+     - 19 FCLK delay cells, 57 slow drivers (10 resized, 40 buffered), 3 hold delay cells, 6 capacitance buffers;
+       159 nets, then 3 antenna pins
+   * - 4 shift
+     - +1.08 / +0.04
+     - 4 hold delay cells, 1 capacitance buffer; 16 nets
+   * - 5 func
+     - +1.08 / +0.05
+     - 2 FCLK delay cells, 2 hold delay cells; 8 nets
+   * - 6 shift
+     - +1.08 / +0.05
+     - 1 capacitance buffer; 2 nets
+
+The final timing (build/reports/eco_check.txt) met every mode and corner, and S13 gave the same slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast (ns)
+     - Hold slow / typical / fast (ns)
+     - Limit loop slow / typical / fast (ns)
+   * - func
+     - +1.078 / +3.052 / +3.913
+     - +0.054 / +0.103 / +0.050
+     - +1.266 / +4.695 / +6.612 (F11: +0.360 / +4.248 / +6.374)
+   * - shift
+     - +1.060 / +2.604 / +3.355
+     - +0.054 / +0.103 / +0.050
+     - +1.636 / +4.970 / +6.818
+   * - capture
+     - +1.060 / +2.604 / +3.355
+     - +0.054 / +0.066 / +0.013
+     - no one-cycle loop path
+
+The ten SRAM inputs nearest their slew limit at the slow corner in func, after the fix (margin, slew against limit,
+ns): bank 7 A_DIN[51] +0.0242 (0.5710 against 0.5952), bank 2 A_DIN[0] +0.0635, bank 7 A_DIN[49] +0.0654, bank 7
+A_DIN[52] +0.0666, and six more with over 0.07. No SRAM input is over its limit at any corner. Bank 2's A_DIN[6]
+is buffered and is no longer among them.
+
+The clock tree check on the corner's SPEF: FCLK skew 0.396 ns in func and 0.572 ns in shift and capture at the slow
+corner, at most 0.375 ns at the typical and fast corners; insertion 3.444 ns in func and 3.527 ns in shift and capture
+at the slow corner, 2.243 and 1.488 ns at the typical and fast corners. The test modes' insertion misses by 27 ps at
+shift_out[7], a falling-edge SCK flip-flop: the trim took out the 3 delay cells that stood on the late flip-flops'
+paths in round 2, and in rounds 4 and 6 the 8 flip-flops still over 3.4 ns had none left. What remains would have
+to come from the tree itself: the test input of the SCK multiplexer is fed through group 3's root buffer and two
+trunk buffers (0.36 ns), and a tap ahead of them, in the tree stage, was not tried.
+
+S13's clocks check failed on clock pin slew at the typical corner:
+
+.. code-block:: text
+
+   FAIL  clocks       30 of 33 items passed, 278 s
+         fail slew/func/typ_1p20V_25C: 152.4 ps (at most 150), u_core/u_channels/gen_channel[16].u_channel/count[2]$_DFFE_PN0P_/CLK; 2 of 7265 pins over
+
+Both pins are on one leaf net of group 1's west tree. Its buf_16 at (946.8, 1147.2) um also drives
+eco_clock_far20, which the ECO's first round put at the centroid of the leaf's far sinks, 257 um to the south, so
+that wire loads the leaf (167 ps at the far buffer's input, 152.4 and 151.2 ps at the two flip-flops). The far split
+was brought in for run S2's 241.6 ps at a leaf whose sinks lay 1.1 mm apart; placed at the far group, it leaves the
+wire to it on the near sinks' net. No ECO round repairs clock slew. Placing the far buffer next to the driver, with
+the far sinks on its output, would take the wire off the leaf; it was not tried.

@@ -340,11 +340,11 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
    * - View
      - How it is made
      - Compared against
-     - Difference (run F11)
+     - Difference (run F13)
    * - botley.gds
      - Routed DEF streamed with the kit's cells, the kit's seal ring and the project's own fill
      - Top cell, outline and the instances of the database
-     - None. Outline 2971.080 um square as the die, all 203,756 instances placed, 24 seal ring shapes, 845,814
+     - None. Outline 2971.080 um square as the die, all 203,747 instances placed, 24 seal ring shapes, 847,005
        fill cells
    * - botley.lef
      - ``write_abstract_lef -bloat_occupied_layers``
@@ -355,16 +355,17 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
        session
      - Static timing of the database on sign-off's parasitics of the same corner, one corner in each session, on
        FB_DATA[0], FB_ADDR[23], SPI_MOSI, SPI_MISO, FREEZE, IRQ and TRIGGERED (20 arcs at each corner)
-     - At most 0.00001 ns. The clock-to-output at 10 pF falls from slow to typical to fast on every output (FREEZE
-       rising 8.186, 5.070 and 3.469 ns)
+     - Under 0.0001 ns at each corner. The clock-to-output at 10 pF falls from slow to typical to fast on every
+       output (SPI_MISO falling 6.990, 4.134 and 2.734 ns)
    * - botley.v
      - ``write_verilog`` of the final database
      - Ports and instances of each master in the database
-     - None. 203,756 instances of 74 masters
+     - None. 203,747 instances of 74 masters
    * - botley_slow.spef, botley_typical.spef, botley_fast.spef
      - The flow's extraction, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
      - Routed nets of the database, and sign-off's extraction at the same corner
-     - SPEF_FIGURES
+     - None. 40,972 nets, the routed nets (the 70 port nets join pad and bond pad by abutment and have no wire),
+       866.3, 773.5 and 680.6 pF, the same as sign-off's at each corner
    * - botley_func.sdc, botley_shift.sdc, botley_capture.sdc
      - ``write_sdc`` after reading each mode's constraints, one mode in each session
      - Read into the database alone, and its clocks and worst slack against the mode's own constraints

@@ -255,12 +255,10 @@ Traced back to the driver of each tree, the 6,976 repair buffers of every stage 
 So 47,197 um2 (80%) of the repair buffers serve the fanout limit. The reset got 1,173 buffers in global placement
 (8,666 um2) and the scan enable 1,318 in the repair after placement (9,605 um2).
 
-What you would change: first settle whether sign-off's electrical check holds the Liberty fanout limit. If it
-does not, build the trees of the reset and the scan enable in the flow, from sg13g2_buf_4 cells of about 24 loads
-each, and keep repair_design off them with set_dont_touch. Both nets are static in operation, and the scan enable
-has the 40 ns shift period. Such a tree takes about 310 buffers and 4,500 um2, against 8,666 and 9,605 um2 now. A
-fanout limit above 8 for the rest of the design (set_max_fanout) would shrink the other trees, with slew and
-capacitance still repaired.
+What you would change: nothing here. Sign-off's electrical check holds the Liberty fanout limit of 8 on every net
+(the tool's timing help, electrical item), and it passes in S13, so a tree with more loads per buffer would fail
+it. A reset and scan-enable tree built in the flow from sg13g2_buf_8 cells of 8 loads each would need about 2,050
+buffers for the two nets, close to the 2,500 that repair puts in, and was not pursued.
 
 Tie cells
 ~~~~~~~~~
@@ -272,6 +270,16 @@ to the pins they serve, into the pin channels.
 What you would change: let one tie cell drive the neighbouring constant pins of a bank, for example eight at a
 time, which would take 208 cells (1,510 um2) in place of 1,664 (12,081 um2) and keep the tie nets short in the
 channels.
+
+Run F13
+-------
+
+``make cell-area`` on run F13's databases (flow of commit ea970ea): 885,122 um2 in the final database, 874,339 um2
+without the diodes. The classes stand as in F11 up to the route. The ECO's own repairs are new: hold cells 8,312 um2
+(517 cells, 7,904 in F11), repair buffers of the ECO 3,640 um2 (245, among them the stage buffers of the limit
+loop), electrical buffers 4,333 um2 (296, capacitance and slew) and diodes 10,783 um2 (1,981). The clock tree stays
+at 93,893 um2 and its delay cells at 3,295 um2. None of the ECO's classes is out of proportion: together they add
+11,950 um2, 1.4% of the final area.
 
 Not checked
 -----------

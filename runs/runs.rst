@@ -314,3 +314,12 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - placement overlap at the resized SCK multiplexer; one allocator driver over its slew and capacitance limits
      - not recorded
      - pass6.rst
+   * - F13 F12's build folder from the ECO on, at commit ea970ea, and sign-off S13 at 06836a0 (run of record)
+     - GDS and sign-off
+     - sign-off: +1.078 / +1.060 / +1.060
+     - 0
+     - +0.054 slow, +0.050 fast (func and shift), +0.013 fast (capture)
+     - 0
+     - LVS clean; no antenna net, slew or capacitance pin; 2 clock pins at 152.4 and 151.2 ps at the typical corner
+     - 885,122 (make cell-area)
+     - pass6.rst

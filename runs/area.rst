@@ -278,8 +278,8 @@ Run F13
 without the diodes. The classes stand as in F11 up to the route. The ECO's own repairs are new: hold cells 8,312 um2
 (517 cells, 7,904 in F11), repair buffers of the ECO 3,640 um2 (245, among them the stage buffers of the limit
 loop), electrical buffers 4,333 um2 (296, capacitance and slew) and diodes 10,783 um2 (1,981). The clock tree stays
-at 93,893 um2 and its delay cells at 3,295 um2. None of the ECO's classes is out of proportion: together they add
-11,950 um2, 1.4% of the final area.
+at 93,893 um2 and its delay cells at 3,295 um2. From the route to the final database the ECO adds 11,960 um2, 1.4% of the final
+area, and none of its classes is out of proportion.
 
 Not checked
 -----------

@@ -24,7 +24,7 @@ run the check after sign-off, as ``make signoff`` does. Each load leaves its res
      - Constraints
    * - Workload
      - The bench's workload run (full records every cycle, 21,615 to 51,845 ns) on the final netlist. At least 95%
-       of the pins must be annotated, or the file belongs to another netlist (98.5% on run F11).
+       of the pins must be annotated, or the file belongs to another netlist (98.5% on runs F11 and F13).
      - botley_func.sdc
    * - Shift
      - Every scan flip-flop output and FB_DATA[3:0] at 0.0125 transitions per ns (a random bit at each shift, one
@@ -50,10 +50,11 @@ In shift the banks are disabled (bank_enable is low in test mode). The power ana
 so with TEST_MODE left at duty 0.5, A_MEN came out at duty 0.375 and the SRAMs at 19.03 mW. The shift load holds
 TEST_MODE, SCAN_EN and RST_N at duty 1, as the tester does, and the SRAMs take 1.07 mW.
 
-Results of run F11
+Results of run F13
 ------------------
 
-Run F11 (commit ``857f480``), final database and its extracted parasitics, typical corner.
+Run F13, the run of record (flow of commit ``ea970ea``), final database and its extracted parasitics, typical
+corner. Run F11 (commit ``857f480``) gave the same figures within 0.01 mV and 0.02 mW.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +70,9 @@ Run F11 (commit ``857f480``), final database and its extracted parasitics, typic
    * - Workload
      - 50.42 mW (SRAMs 22.61 mW)
      - VDD
-     - 3.58 mV
+     - 3.57 mV
      - 0.298%
-     - 0.373%
+     - 0.372%
      - (1489.0, 861.8)
      - u_pad_vdd_south_0 at (634.0, 289.0), 1029 um away
    * -
@@ -80,14 +81,14 @@ Run F11 (commit ``857f480``), final database and its extracted parasitics, typic
      - 2.84 mV
      - 0.237%
      - 0.296%
-     - (1316.6, 752.2)
-     - u_pad_vss_south_0 at (1530.0, 309.0), 492 um away
+     - (1330.8, 752.2)
+     - u_pad_vss_south_0 at (1530.0, 309.0), 486 um away
    * - Shift
-     - 28.25 mW (SRAMs 1.07 mW, pads 3.88 mW)
+     - 28.27 mW (SRAMs 1.07 mW, pads 3.88 mW)
      - VDD
      - 1.87 mV
-     - 0.155%
-     - 0.194%
+     - 0.156%
+     - 0.195%
      - (1489.0, 861.8)
      - u_pad_vdd_south_0 at (634.0, 289.0), 1029 um away
    * -
@@ -118,7 +119,7 @@ the logic just south of the SRAM block, about 1 mm from the nearest VDD pad. The
 
 .. image:: pictures/ir_shift.png
 
-The maps are copies of the ``drop_map.png`` that ``scripts/ir_drop.py`` drew for run F11, from the voltage of
+The maps are copies of the ``drop_map.png`` that ``scripts/ir_drop.py`` drew for run F13, from the voltage of
 every supply pin of the worse rail (VDD for both loads), with the scale from 0 to the worst drop. The SRAM block shows only the points where the grid meets its pins.
 
 The shift load was analysed before on estimated parasitics with TEST_MODE at duty 0.5 (record "Scan shift, TopMetal2

@@ -244,38 +244,38 @@ bus input, with a hold slack of +0.157 ns at the slow corner (S13).
 Power and IR drop
 -----------------
 
-The static drop must stay within 2% of the supply on each core rail at 1.25 times the heavier of two loads.
+The static drop must stay within 2% of the supply on each core rail at 1.25 times each of two loads. The project's
+IR check (``make check-ir-drop``, runs/ir.rst) analyses the final database on its extracted parasitics at the
+typical corner, fed at the six VDD and six VSS pads.
 
 .. list-table::
    :header-rows: 1
 
    * - Load
-     - How it was measured
-     - Power
+     - Power at the load
      - Worst drop VDD / VSS at the load
      - At 1.25 times the load
      - Run
    * - Full records every cycle (bench run workload)
-     - Sign-off's power and IR checks
-     - 33.63 mW
-     - 2.69 mV (0.22%) / 3.02 mV (0.25%)
-     - 0.28% / 0.31%
-     - S11
+     - 50.42 mW, SRAMs 22.61 mW
+     - 3.57 mV (0.30%) / 2.84 mV (0.24%)
+     - 0.37% / 0.30%
+     - F13
    * - Random-fill shift, every scan flip-flop toggling with probability 0.5 at each shift of its chain
-     - The project's shift-load script, typical corner, placement estimates for the wires
-     - 53.24 mW (pads 3.87 mW, SRAMs 19.03 mW)
-     - 3.00 mV (0.25%) / 2.56 mV (0.21%)
-     - 0.31% / 0.27%
-     - F11
+     - 28.27 mW, SRAMs 1.07 mW, pads 3.88 mW
+     - 1.87 mV (0.16%) / 1.59 mV (0.13%)
+     - 0.20% / 0.17%
+     - F13
 
-Shift is the heavier load. Its SRAM figure is the SRAMs' Liberty clock power, counted although the SRAMs are
-disabled in shift, so the shift figure is on the high side. The shift activity is stated and not taken from a
-simulation.
+The workload is the heavier load. Its worst VDD drop lies in the logic south of the SRAM block, about 1 mm from
+the nearest VDD pad. The SRAM figures rest on the SRAM's typical-corner Liberty energies, and the SRAM's abstract
+gives no drop inside a bank, so treat them as estimates. Sign-off's own power check reports 33.63 mW for the
+workload, because its analysis counts about a quarter of the SRAM writes. The IR check corrects that (runs/ir.rst).
 
 Sign-off status
 ---------------
 
-Sign-off S11 gave SIGNOFF FAIL with 25 checks passed. You can rely on the following (S11, and F11 for the
+Sign-off S13 gave SIGNOFF FAIL with 27 checks passed. You can rely on the following (S13, and F13 for the
 project's own checks):
 
 .. list-table::
@@ -283,20 +283,21 @@ project's own checks):
 
    * - Item
      - Result
-   * - DRC, LVS, routing opens and shorts
+   * - DRC, LVS, routing opens and shorts, antenna
      - Clean
    * - Setup in every mode and corner
-     - Met, worst +0.360 ns (func, slow)
-   * - Hold in func at every corner, and in shift and capture at the typical and fast corners
-     - Met, worst +0.053 ns (fast)
-   * - Capacitance
+     - Met, worst +1.060 ns (shift and capture, slow)
+   * - Hold in every mode and corner
+     - Met, worst +0.013 ns (capture, fast)
+   * - Slew, capacitance and fanout
      - No pin over at any corner
-   * - Clocks, crossings, power, IR drop, equivalence, gate-level simulation
+   * - Crossings, power, IR drop, equivalence, gate-level simulation, die area
      - Pass
-   * - Scan shift simulation of every chain, four-state simulation, TopMetal2 spacing, shift-load IR drop
-     - Pass (own checks, F11)
+   * - FCLK skew, scan shift simulation of every chain, four-state simulation, TopMetal2 spacing, IR drop of both
+       loads
+     - Pass (own checks, F13)
 
-These stay open, each with its figure (S11, and F11 for the skew):
+These stay open, each with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -304,27 +305,22 @@ These stay open, each with its figure (S11, and F11 for the skew):
    * - Item
      - Result
      - Why it stays open
-   * - Hold in shift and capture at the slow corner
-     - -0.273 ns, SPI_MOSI into u_spi/is_read, 2 endpoints
-     - The ECO's last round read the miss and reported it mended without changing a cell. A delay cell put in from
-       the extracted view has not been tried.
-   * - Slew at the slow corner
-     - 1 pin over, bank 2's A_DIN[6] (0.6175 ns against 0.5952 ns)
-     - The ECO's buffers mend load misses, not this one.
-   * - Antenna ratio
-     - 1 net over (net21413, 497.77 against 200)
-     - Diodes are put in on the global routes and in every ECO round, and this net was still over the ratio after
-       the sixth round.
-   * - FCLK skew at the slow corner
-     - 0.611 ns in func, 0.784 ns in the test modes, against 0.6 ns (typical and fast meet it)
-     - The ECO's balancing saw 0.378 ns in its own view where the check measures 0.611 ns, and no round balances
-       the SCK-domain flip-flops, which are the latest sinks in the test modes.
+   * - Clock pin slew at the typical corner
+     - 2 flip-flops of channel 16 at 152.4 and 151.2 ps, against 150 ps (S13)
+     - Their leaf also drives a far-split buffer that the ECO placed 257 um away, and no ECO round repairs clock
+       slew.
+   * - FCLK insertion at the slow corner in shift and capture
+     - 3.527 ns against 3.5 ns, at the SPI target's falling-edge flip-flops (F13); func 3.444 ns
+     - The flip-flops behind the SCK multiplexer count from the FCLK pad's fall, which is 0.70 ns slower than its
+       rise at the slow corner, and the ECO found no delay cell left on their paths.
    * - Routing top layer
      - Sign-off counts the 70 signal ports above Metal5
      - Each port's pin is its bond pad on TopMetal2. The project's own check finds every signal wire on Metal1 to
        Metal5.
 
-For the pin card and the tester only the hold miss matters, and only while SPI_MOSI toggles in a test mode.
+For the pin card and the tester neither timing item changes a budget: the clock slew miss is 2.4 ps on two internal
+flip-flops, and the insertion miss concerns the SPI target's flip-flops in the test modes, whose port timing
+against FCLK is met (SPI_MOSI hold +0.157 ns, SPI_MISO setup +3.317 ns in shift at the slow corner, S13).
 
 Hand-off views
 --------------

@@ -27,10 +27,12 @@ lengths, and the bits held in the chains over a rest are checked as they shift o
 the scan inputs of flip-flops 100 and 101 of chain 2 in a copy of the netlist, and the check must then fail on
 chain 2, whose samples must fit a chain one flip-flop shorter.
 
-Results of run F11
+Results of run F13
 ------------------
 
-Run F11 (commit ``857f480``), ``build/flow/final.v`` with 42,537 cells, seed 1. The run took 36,397 FCLK cycles
+Run F13, the run of record (flow of commit ``ea970ea``, own checks of ``make signoff`` at ``06836a0``),
+``build/flow/final.v`` with 42,667 cells, seed 1. Run F11 (commit ``857f480``, 42,537 cells) gave the same
+results. The run took 36,397 FCLK cycles
 (9,098 rotations): rests in rotations 3639 and 3640, the capture in rotation 5460.
 
 .. list-table::

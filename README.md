@@ -8,87 +8,78 @@ once capture stops. The chip has 90 pads and full scan in four stagger groups sh
 
 ![Final die](runs/pictures/final.png)
 
-The picture is the final database of run F11 (`make picture-final`, fill cells and wires not drawn): the SRAM block
+The picture is the final database of run F13 (`make picture-final`, fill cells and wires not drawn): the SRAM block
 in the northeast with its two pin channels framed, the logic in the L to its west and south coloured by unit, the
 clock tree buffers in black, and the pad ring.
 
 ## Status
 
-The design is **not signed off**. `make signoff NUM_CORES=7` runs from a clean checkout through synthesis, scan,
-floorplan, power grid, placement, clock tree, routing, the timing ECO (six rounds: func, shift, func, shift, func,
-shift), GDS with seal ring and fill, `signoff run` and the own checks. Run F11 is the run of record, at commit
-`857f480`: run F9 built every stage through the route from a clean checkout at `58c8dd5`, run F10 took those stages
-(same inputs) and ran five ECO rounds at `59f2644`, and F11 took F10's five rounds and ran the sixth with the
-Makefile's own commands before `make signoff` went on (runs/pass5.rst). Its sign-off S11 gives SIGNOFF FAIL with
-25 checks passed, DRC, LVS, clocks, crossings, parasitics, power and IR drop among them. Slack and electrical failed on the hold and slew misses below and on pending rows for the
-setup and capacitance misses of run F6, which no longer fail and are gone from the list, and record on the older
-runs/signoff.csv, since rewritten from F11. Antenna (1 net) and the routing top_layer 'tool:' row stay open, and
-the own clock tree check's skew misses at the slow corner, each with its row in `signoff/pending`.
-
-Since S11 the ECO times and repairs on sign-off's view (runs/correlation.rst, runs/pass6.rst): hold delay cells,
-slew buffers, faster drivers on the limit loop and a trimmed SCK tree from the extracted parasitics, a second route
-where a route leaves a gate over the antenna ratio, and a final timing of every mode and corner that fails the stage
-on a miss. The clock tree check now reads the corner's SPEF. Run F12 (a clean build at commits `926b8ac` and
-`d1af985`) met setup and hold in every mode and corner in that final timing, and its sign-off, stopped after the
-first checks, failed placement on one overlap (the resized SCK multiplexer), which commit `ea970ea` mends with a
-slew miss that F12 also had. Run F13 resumes F12's build folder at `ea970ea` from the ECO on. Until its sign-off is
-recorded, the figures below remain those of run F11 with sign-off S11 (flow of commit `857f480`, RTL of commit
-`322de05`, bench of commit `7c58093`) unless a run names another.
+The design is **not signed off**. Run F13 is the run of record. `make signoff NUM_CORES=7` built it in one build
+folder, which began empty: synthesis through the route at commit `926b8ac`, the ECO (six rounds: func, shift, func,
+shift, func, shift) and its final timing at `ea970ea` after an earlier attempt (run F12) from the same route, then
+GDS with seal ring and fill, `signoff run` and the own checks at `06836a0`. Every flow file that a stage reads is
+the same at the three commits from the stage on, so make took each finished stage by content (runs/pass6.rst). Its
+sign-off S13 gives SIGNOFF FAIL with 27 checks passed, DRC (3,893 s), LVS, antenna, electrical, slack, placement,
+power, IR drop, gate-level simulation, mutants, equivalence and the die-area goal among them. Clocks failed on two
+clock pins at the typical corner (152.4 and 151.2 ps against 150 ps), and record on runs/signoff.csv, which held
+F11's figures and is since rewritten from F13 (`signoff run --only ... --record`). The routing top_layer 'tool:' row
+stays open. The figures below come from F13 and S13 (flow of commit `ea970ea`, RTL of commit `322de05`) unless a row
+names another run.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | One vector per FCLK cycle at any fail density | 100% of valid vectors recorded (2995 of 2995) | bench run workload |
 | FREEZE at most 8 cycles after the crossing vector | 7 (limit 5, full 7), zero-delay RTL | bench run workload |
-| Setup at the slow corner with OCV, every mode | met: func +0.360 ns, shift +0.405 ns, capture +0.737 ns; recovery met; typical and fast met in every mode | S11 |
-| Hold at the slow and fast corners, every mode | func met (+0.199 ns slow, +0.053 ns fast); shift and capture miss at the slow corner by 0.273 ns (SPI_MOSI to u_spi/is_read, 2 endpoints, TNS -0.324 ns) and meet it at the typical (+0.103 ns) and fast (+0.053 ns) corners | S11 |
-| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 2.741 / 1.746 / 1.176 ns in func and 2.913 / 1.859 / 1.230 ns in the test modes (slow / typical / fast); SCK 2.158 / 1.375 / 0.904 ns. Skew in func 0.611 / 0.415 / 0.288 ns, in shift and capture 0.784 / 0.527 / 0.342 ns, with the SCK-domain flip-flops among the sinks: the slow corner misses | F11 |
-| Static IR drop at most 2% at 1.25 times each load | workload, the heavier load at 50.42 mW: 0.373% VDD and 0.296% VSS at 1.25 times (3.58 and 2.84 mV at the load); shift load at 28.25 mW: 0.194% and 0.166% (own check) | F11 |
-| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F11 |
-| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F11 |
-| Hold buffers under 8% of cell area | 0.91% (484 delay cells, 7,904 um2 of 871,342 um2) | F11 |
-| Starting utilization 52% on a square die | 52.53%, die 2971.08 um square, core 2268.00 um | F11 |
-| About 31,000 instances | 28,054 without ABC buffers after synthesis (speed script), FIRST_FAIL_ENTRIES = 2 | F11 |
-| Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker, short or open; 1 net over the antenna ratio; 1 pin over its slew limit (bank 2's A_DIN[6], 0.6175 ns against 0.5952 ns, slow corner); every signal wire on Metal1 to Metal5 (own check) | S11, F11 |
-| Shift simulation of every chain | all four chains (1818, 1801, 1802 and 1818 flip-flops) pass on the netlist written from the final database (flush, random, rest, capture, 0 errors over 36,397 FCLK cycles), without delays | F11 |
-| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F11 |
+| Setup at the slow corner with OCV, every mode | met: func +1.078 ns, shift and capture +1.060 ns; typical and fast met in every mode; recovery met | S13 |
+| Hold at the slow and fast corners, every mode | met: +0.054 ns at the slow corner in every mode; +0.050 ns (func, shift) and +0.013 ns (capture) at the fast corner | S13 |
+| Fail bus inputs change no earlier than 1.0 ns and settle within 4.5 ns of FCLK at the pad | setup +4.004 ns (FB_ADDR[1]), hold +0.054 ns (FB_ADDR[22]), slow corner, func | S13 |
+| SPI_MOSI settles within 32 ns, SPI_MISO is needed within 30 ns, of the falling SCK edge | SPI_MOSI setup +5.597 ns, SPI_MISO +2.033 ns, slow corner | S13 |
+| FREEZE and IRQ at the pad within 12 ns of FCLK | settled 9.44 ns after the edge at the slow corner (TRIGGERED, slack +2.260 ns; FREEZE and IRQ less); in shift the latest scan output IRQ settles at 10.15 ns | S13 |
+| Outputs into a 10 pF board load | every output timed into 10 pF; the output pads are listed as macro pins held to their tables, and electrical passes | S13 |
+| 90 pads: 70 signal, 6 core VDD, 6 core VSS, 8 I/O supply, core supply on every edge | 70 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS; core VDD and VSS on every edge (doc/pins.rst) | F13 |
+| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 3.444 / 2.195 / 1.487 ns in func and 3.527 / 2.243 / 1.488 ns in shift and capture (slow / typical / fast): the test modes miss at the slow corner by 27 ps; SCK in func 2.528 / 1.596 ns (slow / typical). FCLK skew 0.396 / 0.297 / 0.291 ns in func and 0.572 / 0.375 / 0.292 ns in shift and capture: met | F13 |
+| Static IR drop at most 2% at 1.25 times each load | workload, the heavier load at 50.42 mW: 0.372% VDD and 0.296% VSS at 1.25 times (3.57 and 2.84 mV at the load); shift load at 28.27 mW: 0.195% and 0.166%; own check with the SRAM power corrected (runs/ir.rst). Sign-off's ir check passes | F13 |
+| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F13 |
+| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F13 |
+| Hold buffers under 8% of cell area | 0.95% (517 delay cells, 8,312 um2 of 874,339 um2) | F13 |
+| Starting utilization 52% on a square die | 52.53%, die 2971.08 um square, core 2268.00 um | F13 |
+| About 31,000 instances | 28,054 without ABC buffers after synthesis (speed script), FIRST_FAIL_ENTRIES = 2 | F13 |
+| Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker; no net over the antenna ratio, no pin over its slew or capacitance limit; every signal wire on Metal1 to Metal5 (own check) | S13, F13 |
+| Shift simulation of every chain | all four chains (1818, 1801, 1802 and 1818 flip-flops) pass on the netlist written from the final database (flush, random, rest, capture, 0 errors over 36,397 FCLK cycles), without delays | F13 |
+| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F13 |
 
 Closed: specification and review table, reference model, RTL, self-checking testbench (ten runs, coverage and
-mutants pass in CI on the RTL of commit `322de05`), constraints for the three modes, cell count and
-FIRST_FAIL_ENTRIES, RTL freeze (outline below), the flow from synthesis to GDS with seal ring and density fill and a
-timing ECO, run as one `make signoff`, LVS, routing opens and shorts, setup and recovery in every mode and corner,
-hold in func and at the typical and fast corners, capacitance, the clock tree's insertion delay at every corner,
-clock slew, scan shift simulation, four-state simulation, TopMetal2 spacing, IR drop for both loads, hold buffer
-area, group balance, hand-off views (`make handoff` on run F11's final database: GDS, abstract LEF, Liberty at
-three corners with 74 pins each, netlist, SPEF, SDC of three modes; `make check-handoff` finds every view in
-agreement with the database, the Liberty port timing within 0.01 ps of static timing on sign-off's parasitics), CI. The constraints set no clock transition
-(set_max_transition -clock_path), so no own clock-slew script is needed; sign-off's clocks check judges clock slew,
-and it passes in S11.
+mutants in CI, the POST_LIMIT proof), constraints for the three modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze
+(outline below), the flow from synthesis to GDS with seal ring and density fill and a timing ECO on sign-off's view,
+run as one `make signoff`, setup, hold and recovery in every mode and corner, slew and capacitance, antenna, the
+limit loop, FCLK skew at every corner, DRC and LVS, scan shift simulation of every chain on the final netlist,
+four-state simulation, TopMetal2 spacing, IR drop for both loads, hold buffer area, group balance, the pin list
+(doc/pins.rst), the hand-off views (`make handoff` and `make check-handoff` on F13: 15 of 15 checks, the Liberty's
+port timing within 0.0001 ns of static timing on sign-off's parasitics at each corner, the SPEF of each corner
+equal to sign-off's in nets and capacitance), the integration notes (doc/integration.rst), CI.
 
-Open, each with its row in signoff/pending and its record in runs/:
+Open, each with its row in signoff/pending and its record in runs/pass6.rst:
 
-- Hold in shift and capture at the slow corner: -0.273 ns, SPI_MOSI into u_spi/is_read, 2 endpoints. The ECO's
-  last round, in shift, read the same -0.273 ns on the extracted parasitics, but its hold repair then reported
-  +0.166 ns without adding or resizing a cell, so the path kept its delay. A delay cell put in by the ECO from the
-  extracted view, as the electrical buffers are, has not been tried.
-- One pin over its slew limit at the slow corner: bank 2's A_DIN[6] (0.6175 ns against 0.5952 ns).
-- One net over the antenna ratio (net21413 on Metal2 at u_allocator/_1315_/A, 497.77 against 200). The route stage
-  puts diodes in on the global routes, and each ECO round puts one beside every gate pin over the ratio on the
-  routed wires: 66 nets after the route, 1 after the sixth round.
-- FCLK skew at the slow corner: 0.611 ns in func and 0.784 ns in the test modes, against 0.6 ns (typical and fast
-  meet it). The earliest sink is the phase counter's phase[0] on the FCLK root (2.129 ns), the latest a channel
-  register in func (2.741 ns) and the SPI target's shift_out[9] in the test modes (2.913 ns). The FCLK
-  balancer works in the func rounds alone, and in the last of them its own view put the sinks within 0.378 ns
-  (3.068 to 3.446 ns from the clock port) where the own check measures 0.611 ns. In the test modes the SCK-domain
-  flip-flops behind the SCK multiplexer are the latest sinks, and no round balances them.
-- sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2 (a 'tool:' row,
-  tried again with signoff 1.6d in S7 to S11 with the same result; the own check `make check-signal-layers` stands
-  in and passes).
-- Code repeated between files, to be shared when those stages run again: the diode placement in flow/eco.tcl and
-  flow/route_detail.tcl, and the clock net split in flow/eco.tcl and flow/clock_balance.tcl.
-- A weakness of the tool, worked round: with both corners in one session, the test modes' generated clocks took
-  their source latency across the corners (run F2). The test modes are repaired one corner at a time, in the tree
-  stage and in the ECO's shift rounds, and the flow's other two-corner sessions time func, which has no generated
-  clock.
+- Clock pin slew at the typical corner: 152.4 and 151.2 ps at two flip-flops of channel 16, against 150 ps (S13).
+  Their leaf also drives a far-split buffer that the ECO's first round placed 257 um away, and no ECO round repairs
+  clock slew.
+- FCLK insertion at the slow corner in shift and capture: 3.527 ns against 3.5 ns, at the SPI target's
+  falling-edge flip-flops behind the SCK multiplexer, which count from the FCLK pad's slow fall. The ECO's trim left
+  no delay cell on their paths; a test tap ahead of group 3's root and trunk buffers was not tried.
+- sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2 (a 'tool:' row, tried
+  again with signoff 1.6d in S7 to S13 with the same result; `make check-signal-layers` stands in and passes).
+
+Weaknesses found and not mended: survivors 92 and 99 of mutant seed 2 have no test, since neither reaches a pin
+within the interface (runs/bench.rst); the power analysis counts about a quarter of the SRAM writes in the workload,
+so sign-off's power and IR figures are low, and `make check-ir-drop` corrects the SRAM power (runs/ir.rst); the
+ECO's final timing does not check slew or capacitance, so S13's clock slew miss reached sign-off.
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT, with run F13 and sign-off S13 at commit `06836a0` (flow of `ea970ea`): SIGNOFF
+FAIL, 27 checks passed, clocks (clock pin slew, 2 pins) and record failed, routing top_layer open ('tool:'). It is
+not signed off. The open items above stand, each with its figure and cause, and every hand-off view of
+doc/integration.rst comes from F13. CI passes on it (CI_FIGURE).
 
 ## RTL freeze
 
@@ -104,7 +95,7 @@ coverage, mutants, equivalence and gate-level simulation pass on the new RTL (S1
 | SRAM area (eight 1024x64) | 2,111,569 um2 |
 | Core | 2268.00 x 2268.00 um at (350.40, 351.54), 5.144 mm2, 52.53% utilization |
 | Die | 2971.08 x 2971.08 um, 8.827 mm2 |
-| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 882,103 um2 (run S11) |
+| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 885,122 um2 (run S13) |
 
 ## Documents
 

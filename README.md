@@ -76,10 +76,10 @@ ECO's final timing does not check slew or capacitance, so S13's clock slew miss 
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT, with run F13 and sign-off S13 at commit `06836a0` (flow of `ea970ea`): SIGNOFF
+Release 1.0 is commit `a7763b1`, with run F13 and sign-off S13 at commit `06836a0` (flow of `ea970ea`): SIGNOFF
 FAIL, 27 checks passed, clocks (clock pin slew, 2 pins) and record failed, routing top_layer open ('tool:'). It is
 not signed off. The open items above stand, each with its figure and cause, and every hand-off view of
-doc/integration.rst comes from F13. CI passes on it (CI_FIGURE).
+doc/integration.rst comes from F13. CI passed on it (`.ci/run` with an empty HOME, 12 steps, 15 min 55 s).
 
 ## RTL freeze
 

@@ -180,3 +180,21 @@ that wire loads the leaf (167 ps at the far buffer's input, 152.4 and 151.2 ps a
 was brought in for run S2's 241.6 ps at a leaf whose sinks lay 1.1 mm apart; placed at the far group, it leaves the
 wire to it on the near sinks' net. No ECO round repairs clock slew. Placing the far buffer next to the driver, with
 the far sinks on its output, would take the wire off the leaf; it was not tried.
+
+Sign-off S13 and the own checks
+-------------------------------
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3893 s
+   PASS  lvs          24 of 24 items passed, 2494 s
+   FAIL  record       17 of 20 items passed, 0 s
+   SIGNOFF FAIL botley (not signed off): 27 passed; failed: clocks, record; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Slack, electrical, antenna, placement, power, ir, gatesim, mutants, equiv and the die-area goal passed as well.
+Record failed on runs/signoff.csv, which still held F11's figures; it was then rewritten from F13 with
+``signoff run --only bench,exceptions,constrained,sdc,slack,power,size,placement,routing,clocks,electrical,antenna
+--record``. Routing stays open on its top_layer 'tool:' row. The own checks of ``make signoff`` passed but for the
+clock tree check's insertion in shift and capture at the slow corner: floorplan and pin list, hold buffers (517
+cells, 0.95%), signal layers, scan-enable rest, four-state on the RTL and the final netlist, scan shift of all four
+chains on the final netlist (0 errors), TopMetal2 spacing, and IR drop of both loads (runs/ir.rst).

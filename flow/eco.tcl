@@ -5,10 +5,15 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] antenna.tcl]
 
 # Split a leaf clock net whose sinks lie in groups far apart: each group but the one nearest
-# the driver gets a buf_16 at its middle. The tree builder put 4 sinks 1.1 mm apart on one
+# the driver gets a buf_16 of its own. The tree builder put 4 sinks 1.1 mm apart on one
 # leaf of group 0's west region (367 fF of wire), and their clock slew was 241.6 ps at the
 # typical corner against 150 ps (run S2). Groups are cut where sinks along the longer axis
 # lie more than gap um apart. Returns the number of buffers.
+# The branch buffer stands beside the driver, so that the wire to the far group hangs on the
+# branch buffer and not on the leaf. Put at the far group's middle, it left that wire on the
+# leaf: in run F13 eco_clock_far20 stood 257 um from its driver, and two sinks that stayed on
+# the leaf, channel 16's count[2] and count[7], came to 152.4 and 151.2 ps at the typical
+# corner against 150 ps (sign-off S13).
 proc split_far_clock_net {net prefix gap} {
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
@@ -62,7 +67,11 @@ proc split_far_clock_net {net prefix gap} {
   set index 0
   foreach group $groups centre $centres {
     if {$index != $nearest} {
-      clock_branch $net $prefix $group {*}$centre
+      # 10 um from the driver towards the group's middle; legalization finds the site
+      lassign $centre x y
+      set distance [expr {max(abs($x - $dx) + abs($y - $dy), 1.0)}]
+      set f [expr {min(10.0 / $distance, 1.0)}]
+      clock_branch $net $prefix $group [expr {$dx + $f * ($x - $dx)}] [expr {$dy + $f * ($y - $dy)}]
       incr count
     }
     incr index
@@ -253,6 +262,71 @@ if {$mode ne "func"} {
     }
   }
   puts "eco: [llength $late] SCK flip-flops over $insertion_trim ns in $mode, $trimmed delay cells taken out"
+
+  # A flip-flop still over insertion_trim hangs, with its own clock inverter where it has one,
+  # on a buf_16 from the net after the SCK tree's first buffer. In run F13 the 8 latest
+  # (shift_out[3] to [8], [11] and [19], 3.506 to 3.527 ns) stood 70 um from the multiplexer
+  # but reached it through four buffers by way of x = 1470 um, one of them a long-wire buffer
+  # with 209 fF; the other falling-edge flip-flops were at 3.307 ns at most.
+  set still {}
+  foreach entry $late {
+    set inst [lindex $entry 0]
+    if {[lindex [sink_latency [$inst getName]/CLK $mode] 0] > $insertion_trim} {
+      lappend still $inst
+    }
+  }
+  set retapped 0
+  if {[llength $still] > 0} {
+    set first [[$mux findITerm X] getNet]
+    set first_loads [lsearch -all -inline -not [lmap iterm [$first getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {[llength $first_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $first_loads 0] getInst] getMaster] getName]]} {
+      error "eco: the SCK multiplexer's output does not drive one buffer"
+    }
+    set root_net [[[[lindex $first_loads 0] getInst] findITerm X] getNet]
+    set taps {}
+    foreach inst $still {
+      set iterm [$inst findITerm CLK]
+      set driver [net_driver [$iterm getNet]]
+      if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]
+          && [llength [[$iterm getNet] getITerms]] == 2} {
+        set iterm [[$driver getInst] findITerm A]
+      }
+      lappend taps [list $iterm {*}[inst_center [$iterm getInst]]]
+    }
+    set room [expr {8 - [llength [lsearch -all -inline -not [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]]}]
+    set taps [lsort -real -index 1 $taps]
+    for {set start 0} {$start < [llength $taps] && $room > 0} {incr start 8} {
+      set group [lrange $taps $start [expr {$start + 7}]]
+      foreach entry $group {
+        lappend ::rerouted [[[lindex $entry 0] getNet] getName]
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      clock_branch $root_net sck_late_tap $group $x $y
+      incr retapped [llength $group]
+      incr room -1
+    }
+    # clock buffers left without a load go, with their output nets
+    set removed 1
+    while {$removed} {
+      set removed 0
+      foreach inst [[block] getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+        if {[llength [$out getITerms]] == 1} {
+          set in_net [[$inst findITerm A] getNet]
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $out
+          if {$in_net ne "NULL"} {
+            lappend ::rerouted [$in_net getName]
+          }
+          set removed 1
+        }
+      }
+    }
+  }
+  puts "eco: [llength $still] SCK flip-flops still over $insertion_trim ns in $mode, $retapped clock pins moved to the tree's first net"
 }
 
 # Speed up the slow stages of the setup paths within 1 ns of failing in func. The limit

@@ -106,8 +106,31 @@ foreach inst [[block] getInsts] {
 }
 set margins [lsort -real -index 0 $margins]
 
+# The slowest clock-pin transition among the register and SRAM clock pins, as a figure for
+# the run's record; sign-off judges it. The ECO's rounds time the slow and fast corners only,
+# and run F13's final database reached sign-off with two clock pins over at the typical corner.
+set clock_slew 0.0
+set clock_slew_pin none
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[is_flop $inst]} {
+    set pin CLK
+  } elseif {$master eq $sram_master} {
+    set pin A_CLK
+  } else {
+    continue
+  }
+  if {[$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} continue
+  set slew [get_property [get_pins [$inst getName]/$pin] slew_max]
+  if {$slew > $clock_slew} {
+    set clock_slew $slew
+    set clock_slew_pin [$inst getName]/$pin
+  }
+}
+
 set out [open $::env(REPORTS_DIR_ABS)/eco_check_${mode}_$corner.txt w]
 puts $out [format "%-8s %-8s setup %8.3f  tns %8.3f  hold %8.3f  loop %s" $mode $corner $setup $tns $hold $loop]
+puts $out [format "  clock pin slew at most %.1f ps at %s" [expr {$clock_slew * 1000.0}] $clock_slew_pin]
 foreach entry [lrange $margins 0 9] {
   lassign $entry margin name slew limit
   puts $out [format "  slew margin %7.4f ns at %s (%.4f against %.4f ns)" $margin $name $slew $limit]

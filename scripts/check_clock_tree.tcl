@@ -1,47 +1,20 @@
 # Botley clock tree check
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-source $root/flow/common.tcl
+source $root/scripts/check_common.tcl
 
-set failures 0
-proc report {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-# A check that cannot run must fail, so every error ends the run with a failure.
-proc run_check {name body} {
-  puts "check: $name"
-  if {[catch {uplevel #0 $body} message]} {
-    report $name 0 "could not run: $message"
-  }
-}
-
-set database $::env(DATABASE)
 set corner $::env(CORNER)
 set mode $::env(MODE)
-if {![file exists $database]} {
-  puts "FAIL input: $database does not exist"
-  exit 1
-}
 if {![info exists corner_liberty($corner)] || $mode ni $timing_modes} {
   puts "FAIL input: unknown corner $corner or mode $mode"
   exit 1
 }
-read_db $database
+set database [read_check_database]
 foreach file $corner_liberty($corner) {
   read_liberty $file
 }
 
-# a bad case may change the database here
-if {[info exists ::env(CASE)]} {
-  puts "case: $::env(CASE)"
-  source $::env(CASE)
-}
+apply_case
 
 proc has_wires {} {
   foreach net [[block] getNets] {

@@ -1,26 +1,8 @@
 # Botley floorplan and scan check
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-source $root/flow/common.tcl
+source $root/scripts/check_common.tcl
 source $root/scripts/pad_ring.tcl
-
-set failures 0
-proc report {name ok detail} {
-  if {$ok} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
-  }
-}
-
-# A check that cannot run must fail, so every error ends the run with a failure.
-proc run_check {name body} {
-  puts "check: $name"
-  if {[catch {uplevel #0 $body} message]} {
-    report $name 0 "could not run: $message"
-  }
-}
 
 set database $::env(DATABASE)
 set floorplan_database [expr {[info exists ::env(FLOORPLAN_DATABASE)] ? $::env(FLOORPLAN_DATABASE) : "$::env(FLOW_DIR_ABS)/floorplan.odb"}]
@@ -33,11 +15,7 @@ foreach file [list $database $floorplan_database] {
 read_db $database
 set pin_list $root/doc/pins.rst
 
-# a bad case may change the settings or the database here
-if {[info exists ::env(CASE)]} {
-  puts "case: $::env(CASE)"
-  source $::env(CASE)
-}
+apply_case
 
 set core [[block] getCoreArea]
 set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]

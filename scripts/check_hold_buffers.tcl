@@ -1,20 +1,10 @@
 # Botley hold buffer check
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-source $root/flow/common.tcl
+source $root/scripts/check_common.tcl
 
-set database $::env(DATABASE)
-if {![file exists $database]} {
-  puts "FAIL input: $database does not exist"
-  exit 1
-}
-read_db $database
-
-# a bad case may change the database here
-if {[info exists ::env(CASE)]} {
-  puts "case: $::env(CASE)"
-  source $::env(CASE)
-}
+set database [read_check_database]
+apply_case
 
 # Hold buffers are the resizer's hold* cells and every delay cell off the clock network.
 # Cell area counts standard cells without fill, decap and diodes.

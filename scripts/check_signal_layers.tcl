@@ -1,20 +1,10 @@
 # Botley signal routing layer check
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-source $root/flow/common.tcl
+source $root/scripts/check_common.tcl
 
-set database $::env(DATABASE)
-if {![file exists $database]} {
-  puts "FAIL input: $database does not exist"
-  exit 1
-}
-read_db $database
-
-# a bad case may change the database here
-if {[info exists ::env(CASE)]} {
-  puts "case: $::env(CASE)"
-  source $::env(CASE)
-}
+set database [read_check_database]
+apply_case
 
 # Every routed wire and via of a signal or clock net must lie on the routing layers. Port
 # pins are left out: each signal port's pin is its bond pad on TopMetal2.

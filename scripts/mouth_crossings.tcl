@@ -1,20 +1,10 @@
 # Botley channel mouth crossings
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-source $root/flow/common.tcl
+source $root/scripts/check_common.tcl
 
-set database $::env(DATABASE)
-if {![file exists $database]} {
-  puts "FAIL input: $database does not exist"
-  exit 1
-}
-read_db $database
-
-# a bad case may change the database here
-if {[info exists ::env(CASE)]} {
-  puts "case: $::env(CASE)"
-  source $::env(CASE)
-}
+set database [read_check_database]
+apply_case
 
 # Each pin channel's mouth is the SRAM block's west edge between the rows on either side:
 # pin channel A between rows 1 and 2, B between rows 3 and 4, counted from the south.

@@ -94,6 +94,53 @@ package botley_cases_pkg;
     // ---------------------------------------------------------------------------------------------
     // Registers, SPI and status byte
 
+    // A read from address with FCLK held low for pause_ns from the end of the address. The fetch of word 0 may
+    // start once the address is in, that of word k once word k - 1 starts to shift out. A word must read 0
+    // when FCLK was stopped from that start to its own first bit, because its fetch cannot have been
+    // acknowledged. It must read its register when FCLK ran from the start of the previous word's fetch,
+    // which is a normal read. Any other word reads 0 or its register, as its fetch was acknowledged in time
+    // or not.
+    task read_fclk_stopped(input int address, input real pause_ns, input bit [31:0] expected [$]);
+      int words = expected.size();
+      real fetch_start [$];
+
+      spi_phase = 5.0;
+      spi_fclk_pause_ns = pause_ns;
+      spi_transfer(8'h03, 16'(address), words);
+
+      // the pause itself
+      checks++;
+      if (fclk_last_edge > spi_addr_done || fclk_restart < spi_addr_done + pause_ns)
+        fail($sformatf("bench error: FCLK stopped from %0.1f ns to %0.1f ns, address done at %0.1f ns",
+                       fclk_last_edge, fclk_restart, spi_addr_done));
+      $display("  FCLK stopped from %0.1f ns to %0.1f ns, restarting %0.1f ns after the address", fclk_last_edge,
+               fclk_restart, fclk_restart - spi_addr_done);
+
+      fetch_start.push_back(spi_addr_done);
+      for (int k = 1; k < words; k++) fetch_start.push_back(spi_word_done[k - 1]);
+      for (int k = 0; k < words; k++) begin
+        string what = $sformatf("word %0d (%04h) of a read with FCLK stopped for %0.0f ns", k, 16'(address + k),
+                                pause_ns);
+        real first_bit = spi_word_done[k];
+        real since = fetch_start[k > 0 ? k - 1 : 0];
+        bit stopped = fclk_last_edge <= fetch_start[k] && fclk_restart > first_bit;
+        bit running = fclk_restart <= since || fclk_last_edge >= first_bit;
+        if (stopped) begin
+          expect_value({what, ", fetched while FCLK was stopped"}, 0, spi_rdata[k]);
+          $display("  word %0d reads %08h, 0 as its fetch cannot have been acknowledged", k, spi_rdata[k]);
+        end else if (running) begin
+          expect_value({what, ", fetched with FCLK running"}, expected[k], spi_rdata[k]);
+          $display("  word %0d reads %08h, its register fetched with FCLK running", k, spi_rdata[k]);
+        end else begin
+          checks++;
+          if (spi_rdata[k] != 0 && spi_rdata[k] != expected[k])
+            fail($sformatf("%s expected 00000000 or %08h seen %08h", what, expected[k], spi_rdata[k]));
+          $display("  word %0d reads %08h, where 0 and its register %08h are both allowed", k, spi_rdata[k],
+                   expected[k]);
+        end
+      end
+    endtask
+
     task run_registers();
       bit [31:0] table_words [0:63];
       bit [31:0] clamp_rows [0:63];
@@ -107,6 +154,7 @@ package botley_cases_pkg;
       int channels [3] = '{0, 13, 31};
       bit [7:0] opcodes [10] = '{8'h00, 8'h01, 8'h04, 8'h13, 8'h42, 8'h82, 8'hC3, 8'hFF, 8'h07, 8'h80};
       bit [3:0] irq_bits [3] = '{IRQ_FREEZE, IRQ_DRAINED, IRQ_TRIGGER};
+      bit [31:0] stopped_words [$];
 
       begin_case("registers: STOP outside a capture is ignored");
       reg_write(ADDR_CTRL, CTRL_STOP);
@@ -179,6 +227,23 @@ package botley_cases_pkg;
       expect_value("PRE_DEPTH in a burst", 77, spi_rdata[1]);
       expect_value("POST_LIMIT in a burst", 99, spi_rdata[2]);
       reg_write_burst(ADDR_IRQ_ENABLE, '{32'h0, 32'd1024, 32'd4096});
+
+      // Six words from IRQ_ENABLE, MASK last. The short pause ends within word 0 and the long one within
+      // word 1, so that each leaves one word whose fetch cannot be acknowledged in time and the next ones
+      // to either value.
+      begin_case("registers: reads with FCLK stopped after the address");
+      reg_write_burst(ADDR_IRQ_ENABLE, '{32'h5, 32'd77, 32'd99});
+      reg_write(ADDR_MASK, 32'hA5C3_0F96);
+      stopped_words = '{32'h5, 32'd77, 32'd99, 32'h0, 32'h0, 32'hA5C3_0F96};
+      read_fclk_stopped(ADDR_IRQ_ENABLE, 1500.0, stopped_words);
+      read_fclk_stopped(ADDR_IRQ_ENABLE, 4000.0, stopped_words);
+      reg_read_burst(ADDR_IRQ_ENABLE, 6);
+      foreach (stopped_words[k])
+        expect_value($sformatf("%04h read with FCLK running again", ADDR_IRQ_ENABLE + k), stopped_words[k],
+                     spi_rdata[k]);
+      $display("  six words read back with FCLK running again");
+      reg_write_burst(ADDR_IRQ_ENABLE, '{32'h0, 32'd1024, 32'd4096});
+      reg_write(ADDR_MASK, 0);
 
       begin_case("registers: opcodes other than read and write");
       foreach (opcodes[k]) begin

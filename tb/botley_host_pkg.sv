@@ -74,6 +74,7 @@ package botley_host_pkg;
     real spi_phase = -1.0;
     real spi_start_at = -1.0;
     bit spi_status_check = 1;
+    real spi_fclk_pause_ns = -1.0;
 
     // SPI host results
     bit [7:0] spi_status = 0;
@@ -85,6 +86,11 @@ package botley_host_pkg;
     real last_cs_rise = 0.0;
     real last_rst_fall = 0.0;
     real last_rst_rise = -1000.0;
+
+    // FCLK pause: the clock loop holds FCLK low for this many cycles from its next rising edge
+    int fclk_pause_cycles = 0;
+    real fclk_last_edge = 0.0;
+    real fclk_restart = 0.0;
 
     // register shadow
     bit [31:0] shadow_ctrl = 0;
@@ -381,7 +387,13 @@ package botley_host_pkg;
           zero_error = $sformatf("SPI_MISO is %b at bit %0d of opcode %02h, expected 0", miso, k, opcode);
         end
         if (k == 7) check_status_byte();
-        if (k == 23) spi_addr_done = $realtime;
+        if (k == 23) begin
+          spi_addr_done = $realtime;
+          if (spi_fclk_pause_ns > 0.0) begin
+            if (cap_open) fail("bench error: FCLK pause during a capture");
+            fclk_pause_cycles = int'($ceil(spi_fclk_pause_ns / period));
+          end
+        end
         if (is_read && k >= 31 && (k - 31) % 32 == 0) spi_word_done.push_back($realtime + SCK_HALF);
         if (!is_read && k >= 24 && (k - 24) % 32 == 31) spi_word_done.push_back($realtime);
         #(SCK_HALF);
@@ -404,6 +416,7 @@ package botley_host_pkg;
       spi_phase = -1.0;
       spi_start_at = -1.0;
       spi_status_check = 1;
+      spi_fclk_pause_ns = -1.0;
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1072,6 +1085,14 @@ package botley_host_pkg;
       -> pins_changed;
       #(period / 2);
       forever begin
+        // A pause of whole cycles keeps the phase, so edge_time() holds for every later edge.
+        if (fclk_pause_cycles > 0) begin
+          fclk_last_edge = $realtime - period;
+          #(fclk_pause_cycles * period);
+          first_edge_time += fclk_pause_cycles * period;
+          fclk_pause_cycles = 0;
+          fclk_restart = $realtime;
+        end
         FCLK = 1;
         -> pins_changed;
         edge_no++;

@@ -1603,6 +1603,7 @@ package botley_cases_pkg;
         $display("BENCH PASS");
       end else begin
         $display("BENCH FAIL %0d failures", failures);
+        $fatal(1, "%0d checks failed", failures);
       end
       $finish;
     endtask

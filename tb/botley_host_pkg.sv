@@ -149,7 +149,7 @@ package botley_host_pkg;
     function void fail(input string text);
       failures++;
       $display("BENCH FAIL [%s] %s (at %0.1f ns, FCLK edge %0d)", case_name, text, $realtime, edge_no);
-      if (!keep_going) $finish;
+      if (!keep_going) $fatal(1, "bench failed in case '%s'", case_name);
     endfunction
 
     function void expect_value(input string what, input bit [31:0] expected, input bit [31:0] seen);

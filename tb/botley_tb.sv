@@ -92,7 +92,7 @@ module botley_tb;
     if ($value$plusargs("timeout_ns=%f", given)) limit_ns = given;
     #(limit_ns);
     $display("BENCH FAIL watchdog: stopped in case '%s' after %0.0f ns", bench.case_name, limit_ns);
-    $finish;
+    $fatal(1, "watchdog");
   end
 
 endmodule

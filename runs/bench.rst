@@ -4,7 +4,8 @@ Testbench runs
 The self-checking testbench (tb/, model/) has ten runs. Each checks every memory word that a capture wrote, the
 counters and registers over SPI, and the pins at their exact edges, against the reference model. Run test_modes
 checks the test modes at the pins. The seconds below are the simulators' wall times in ``signoff run
-signoff/botley.toml --only bench -j 4`` on a loaded machine, 27.8 s for the bench check.
+signoff/botley.toml --only bench -j 4`` on a loaded machine, 27.8 s for the bench check. A failed check prints
+BENCH FAIL and ends the run with ``$fatal``, so a failing run also exits with status 1.
 
 .. list-table::
    :header-rows: 1
@@ -17,8 +18,8 @@ signoff/botley.toml --only bench -j 4`` on a loaded machine, 27.8 s for the benc
      - Full records every cycle, trigger, post region to the full freeze, then a limit freeze
    * - registers
      - 2.9
-     - Reset values, SPI protocol, status byte (R4), SPI_CS_N rising with the last edge at 20 FCLK phases (R6),
-       IRQ, clamping
+     - Reset values, SPI protocol, reads with FCLK stopped, status byte (R4), SPI_CS_N rising with the last edge
+       at 20 FCLK phases (R6), IRQ, clamping
    * - records
      - 4.8
      - Fail densities, record kinds and packing, trigger placements (R1), trigger on a passing vector (S6)
@@ -60,6 +61,29 @@ Faults the bench found
   506378, one edge after the interface's rule. The registers set the bit from the registered trigger pulse, beside
   the TRIGGERED output register. Moving it one edge earlier would put the far register block on the limit loop's
   timing path, so the interface now states the edge as built.
+
+Reads with FCLK stopped
+-----------------------
+
+The interface (SPI transactions) says that a read with FCLK stopped returns 0 for any word whose fetch has not been
+acknowledged when its first bit is shifted out. Run registers checks this in the case "reads with FCLK stopped after
+the address". It writes IRQ_ENABLE 5, PRE_DEPTH 77, POST_LIMIT 99 and MASK A5C30F96, and reads the six words from
+IRQ_ENABLE to MASK twice, with FCLK held low from the SCK edge that completes the address for 1.5 us and then for
+4 us. The short pause ends while word 0 is shifted out, and the long one while word 1 is.
+
+The bench cannot see an acknowledge, so it judges each word by when FCLK ran. The fetch of word 0 may start once
+the address is in, and that of each later word once the word before it starts to shift out. A word must read 0
+when FCLK was stopped from that start until its own first bit. It must read its register when FCLK ran from the
+start of the previous word's fetch, because that is a normal read. Every other word may read either. A read of the
+same six words with FCLK running follows, and every word must read its register. The RTL returns 0 in words 0 and 1
+after the short pause and in words 0 to 2 after the long one, and the register in every later word.
+
+With the bench built by Verilator as the bench check builds it and run with ``+test=registers``, a copy of
+``rtl/botley_spi.sv`` without the update of ``fetch_raised`` at the start of later words fails with ``word 1 (0005)
+of a read with FCLK stopped for 1500 ns expected 00000000 or 0000004d seen 00000005``. Run with ``+keep_going``, the
+long pause fails it too, with 00000005 in word 2. The unchanged RTL passes, and ``signoff run signoff/botley.toml
+--only bench`` passes on commit ``367c3b0`` in 41 s. In the seed-2 mutants check below, mutant 99 fails run registers
+with the same line.
 
 Test modes
 ----------
@@ -153,7 +177,9 @@ Coverage and mutants
 The figures below are for the RTL of commit ``322de05``, with the bench of commit ``7c58093`` (before) and with the
 bench of this record (after). They come from ``signoff run signoff/botley.toml --only coverage,mutants -j 4``, with
 ``--seed 2`` or ``--seed 3`` for the other draws. The default draw before is sign-off S11, and seed 2 before was run
-with ``--only mutants -j 2``, without coverage.
+with ``--only mutants -j 2``, without coverage. Seed 2 after is newer. It comes from ``signoff run
+signoff/botley.toml --only coverage,mutants --seed 2 -j 3`` on commit ``367c3b0``, whose RTL is that of ``322de05``
+and whose bench adds the reads with FCLK stopped. That run took 7 min 5 s, 89 s for coverage and 423 s for mutants.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +212,8 @@ with ``--only mutants -j 2``, without coverage.
      - 99.69%
      - 98.58%
      - 30 of 30
-     - 17 of 20
-     - 92, 99, 104
+     - 18 of 20
+     - 92, 104
    * - seed 3, before
      - 99.69%
      - 98.58%
@@ -202,8 +228,9 @@ with ``--only mutants -j 2``, without coverage.
      - 6, 11, 92
 
 Lines are 650 of 652 and branches 278 of 282 in every run. The new checks of run test_modes catch no mutant of these
-draws that the runs did not catch already. On the RTL before commit ``322de05``, adding run test_modes took lines
-from 98.77% to 99.69% and branches from 96.45% to 98.58%, and caught the test-mode survivors of that RTL's draws.
+draws that the runs did not catch already, and the reads with FCLK stopped catch mutant 99 of seed 2. On the RTL
+before commit ``322de05``, adding run test_modes took lines from 98.77% to 99.69% and branches from 96.45% to 98.58%,
+and caught the test-mode survivors of that RTL's draws.
 
 What is not covered is count saturation (``rtl/botley_channel.sv:36``), an access that waits out the arm pulse
 (``rtl/botley_regs.sv:210``), and the write at POST_LIMIT: the allocator's branch for it
@@ -223,14 +250,12 @@ Each survivor was judged as follows.
   the acknowledge of its own read request is back, and the requests are performed one at a time, so a read or
   RST_N has always written it since the last write. By this argument no input sequence shows the mutant at a pin.
   It has not been proved.
-- Seed 2, 99: at the start of each later word of a read, the SCK side no longer notes whether it raised the fetch of
-  the next word, so the word after a fetch that was still outstanding is loaded from the read data instead of 0. With
-  SCK at most 12.5 MHz and FCLK running at 100 MHz, every fetch is back within the dummy bits or the word that the
-  interface allows for it, so no case within the interface can show it. With a copy of the bench that stops FCLK for
-  1.5 us from just after the address of a three-word read of IRQ_ENABLE (5), PRE_DEPTH and POST_LIMIT, the RTL
-  returned 00000000 00000000 00001000 and the mutant 00000000 00000005 00001000. That copy of the bench was not kept.
-  The interface now requires FCLK to run during every SPI transaction and says what a read returns when it does not,
-  so a run that stops FCLK would test a use outside the interface. The survivor stays listed.
+- Seed 2, 99: ``is_read`` inverted in the condition that updates ``fetch_raised`` at the start of each later word
+  (``rtl/botley_spi.sv:169``). The SCK side then no longer notes whether it raised the fetch of the next word, so the
+  word after a fetch that was still outstanding is loaded from the read data instead of 0. With FCLK running at
+  100 MHz every fetch is back in time, so only a read with FCLK stopped shows it, and the interface states what such
+  a read returns. The reads with FCLK stopped in run registers now catch it, so it no longer survives: word 1 of the
+  read with the short pause returns IRQ_ENABLE's 00000005 instead of 0 or PRE_DEPTH (see Reads with FCLK stopped).
 - Seed 2, 104, and seed 3, 92: both act only on a write blocked at POST_LIMIT, which the proof below shows cannot
   occur in functional mode.
 - Seed 3, 6: ``settled`` rises at drain count 2 instead of 3, so DRAINED rises one edge earlier, inside the

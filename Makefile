@@ -41,7 +41,8 @@ SDC := $(wildcard constraints/*.sdc)
 .PHONY: ci picture synth units floorplan scan pdn gplace place timing check-floorplan test-check-floorplan ci-place test-ci-checks clean FORCE \
 	cts route eco gds signoff timing-final handoff own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
 	check-scan-enable check-four-state check-scan-shift test-scan-shift check-tm2-spacing check-ir-drop test-ir-drop test-fill \
-	check-signal-layers test-signal-layers picture-route pins check-handoff test-handoff check-post-limit test-post-limit
+	check-signal-layers test-signal-layers picture-route pins check-handoff test-handoff check-post-limit test-post-limit \
+	check-read-data test-read-data
 FORCE:
 
 # stamps of stage inputs, rewritten only when their content changes
@@ -423,6 +424,12 @@ check-post-limit:
 	scripts/post_limit_proof.sh --out $(BUILD)/post_limit
 test-post-limit:
 	scripts/post_limit_proof.sh --selftest --out $(BUILD)/post_limit_selftest
+
+# proof that the SCK side loads only the read data of its own request, and its self-test on an early acknowledge
+check-read-data:
+	scripts/read_data_proof.sh --out $(BUILD)/read_data
+test-read-data:
+	scripts/read_data_proof.sh --selftest --out $(BUILD)/read_data_selftest
 check-four-state: $(FINAL)
 	scripts/four_state_sim.sh
 	DATABASE=$(FINAL) NETLIST_OUT=$(FLOW_DIR_ABS)/final.v $(OPENROAD) -log $(LOGS)/write_netlist.log flow/write_netlist.tcl > /dev/null

@@ -124,6 +124,7 @@ flow is copied into the repository.
 | `make timing` | Slow-corner timing of the placed database in func, shift and capture |
 | `make units` | Synthesized cells per unit |
 | `make check-post-limit` | Formal proof (SymbiYosys) that no record word is written at or beyond POST_LIMIT in functional mode; `make test-post-limit` is its self-test |
+| `make check-read-data` | Formal proof (SymbiYosys) that in functional mode the SPI target loads only read data left by the access of its own request; `make test-read-data` is its self-test |
 | `make check-floorplan` | Floorplan, pad ring, pin list, macro, keep-out, port register and scan chain check |
 | `make picture` | The layout picture in runs/pictures |
 | `make picture-final` | The final die without fill in runs/pictures/final.png, the cells coloured by unit |

@@ -219,10 +219,10 @@ Each survivor was judged as follows.
 - Default draw, 9: the delayed scan enable without reset falls one FCLK edge late when RST_N falls in shift mode.
   The interface now says that it falls at once, and run test_modes checks RST_N in shift mode, but no pin shows
   the difference (see Test modes above).
-- Seed 2, 92: every performed write clears the FCLK side's read data. The SCK side loads that register only once
-  the acknowledge of its own read request is back, and the requests are performed one at a time, so a read or
-  RST_N has always written it since the last write. By this argument no input sequence shows the mutant at a pin.
-  It has not been proved.
+- Seed 2, 92: ``request_write`` is stuck at 0 as the condition of the read data load in the handshake of
+  ``rtl/botley_regs.sv:217``, so every performed write clears the FCLK side's read data. The proof under Read data
+  after a write shows that in functional mode the SCK side never loads the read data while a performed write is the
+  last access to have ended, so the mutant changes no output there. The test modes are not covered by it.
 - Seed 2, 99: at the start of each later word of a read, the SCK side no longer notes whether it raised the fetch of
   the next word, so the word after a fetch that was still outstanding is loaded from the read data instead of 0. With
   SCK at most 12.5 MHz and FCLK running at 100 MHz, every fetch is back within the dummy bits or the word that the

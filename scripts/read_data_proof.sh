@@ -38,7 +38,7 @@ done
 rm -rf "$out"
 mkdir -p "$out/rtl"
 cp rtl/*.sv "$out/rtl/"
-cp tests/formal/read_data.sby tests/formal/read_data.sv tests/formal/kit_cells.sv "$out/"
+cp tests/formal/read_data.sby tests/formal/read_data.sv tests/formal/kit_cells.sv tests/formal/free_constant.v "$out/"
 if [ "$mode" = selftest ]; then
   (cd "$out" && tail -n +2 "$OLDPWD/tests/cases/read_data/early_acknowledge.patch" | patch -s -p1) \
     || fail "tests/cases/read_data/early_acknowledge.patch does not apply"

@@ -4,6 +4,8 @@ module botley_read_data_formal
   import botley_pkg::*;
 (
   input logic                   fclk,
+  input logic                   regs_test_clk,
+  input logic                   spi_test_clk,
   input logic                   rst_n_pin,
   input logic                   sck,
   input logic                   spi_cs_n,
@@ -42,6 +44,8 @@ module botley_read_data_formal
   logic              rst_n;
   logic              scan_shift;
   logic              test_mode;
+  logic              test_mode_pin;
+  logic              regs_clk;
   logic              spi_miso;
   logic              request;
   logic              request_write;
@@ -60,17 +64,25 @@ module botley_read_data_formal
   logic [1:0]        source;
   logic              source_toggle;
 
-  // Clocks and reset in functional mode
+  // Clocks and reset
+  // TEST_MODE holds one value from the start. In the test modes the group clocks of the register block and of the
+  // SPI target are free of FCLK and of each other, which covers their staggered and common pulses.
+  botley_free_constant u_test_mode (
+    .value(test_mode_pin)
+  );
+
   botley_clock u_clock (
     .fclk(fclk),
     .rst_n_pin(rst_n_pin),
-    .test_mode_pin(1'b0),
+    .test_mode_pin(test_mode_pin),
     .scan_en_pin(1'b0),
     .group_clk(group_clk),
     .rst_n(rst_n),
     .scan_shift(scan_shift),
     .test_mode(test_mode)
   );
+
+  assign regs_clk = test_mode ? regs_test_clk : group_clk[REGS_GROUP];
 
   botley_spi u_spi (
     .sck(sck),
@@ -79,7 +91,7 @@ module botley_read_data_formal
     .spi_miso(spi_miso),
     .test_mode(test_mode),
     .rst_n_pin(rst_n_pin),
-    .test_clk(group_clk[SPI_GROUP]),
+    .test_clk(spi_test_clk),
     .status(spi_status),
     .acknowledge(acknowledge),
     .read_data(read_data),
@@ -91,7 +103,7 @@ module botley_read_data_formal
 
   // The outputs toward the capture path are left open.
   botley_regs u_regs (
-    .clk(group_clk[REGS_GROUP]),
+    .clk(regs_clk),
     .rst_n(rst_n),
     .request(request),
     .request_write(request_write),
@@ -163,7 +175,7 @@ module botley_read_data_formal
   // A performed write is counted as a writer, although the register block leaves the read data as it is, so
   // that the proof covers a design which clears it there. A request dropped in the hold-off leaves the reset
   // value, which is the read data of that request.
-  always_ff @(posedge group_clk[REGS_GROUP] or negedge rst_n) begin
+  always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
       source <= SOURCE_RESET;
       source_toggle <= 1'b0;
@@ -181,7 +193,7 @@ module botley_read_data_formal
 
   // Load of the read data into the MISO shift register
   // The check below holds while the first bit of a word is counted, not only at the falling edge that loads.
-  assign load = !spi_cs_n && u_spi.is_read && u_spi.bit_count == 6'd32 && u_spi.fetch_done;
+  assign load = u_spi.clear_n && u_spi.is_read && u_spi.bit_count == 6'd32 && u_spi.fetch_done;
 
   // The SCK side loads only what its own request left
   // With no request since RST_N the toggle is still clear, and the read data is the reset value.

@@ -204,10 +204,11 @@ module botley_read_data_formal
     end
   end
 
-  // Reach a load of read data fetched by a read, and a performed write
+  // Reach a load of read data fetched by a read in each mode, and a performed write in functional mode
   always_comb begin
-    cover (load && source == SOURCE_READ);
-    cover (write_done);
+    cover (!test_mode && load && source == SOURCE_READ);
+    cover (!test_mode && write_done);
+    cover (test_mode && load && source == SOURCE_READ);
   end
 
 endmodule

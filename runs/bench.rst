@@ -221,8 +221,9 @@ Each survivor was judged as follows.
   the difference (see Test modes above).
 - Seed 2, 92: ``request_write`` is stuck at 0 as the condition of the read data load in the handshake of
   ``rtl/botley_regs.sv:217``, so every performed write clears the FCLK side's read data. The proof under Read data
-  after a write shows that in functional mode the SCK side never loads the read data while a performed write is the
-  last access to have ended, so the mutant changes no output there. The test modes are not covered by it.
+  after a write shows that the SCK side never copies the read data while a performed write is the last access to
+  have ended, so the mutant changes no output. It covers functional mode and, with TEST_MODE held, the test modes of
+  the RTL. Sign-off's own equivalence check does not decide the mutant, so it stays in the survivor column above.
 - Seed 2, 99: at the start of each later word of a read, the SCK side no longer notes whether it raised the fetch of
   the next word, so the word after a fetch that was still outstanding is loaded from the read data instead of 0. With
   SCK at most 12.5 MHz and FCLK running at 100 MHz, every fetch is back within the dummy bits or the word that the
@@ -283,6 +284,62 @@ invariants, which makes the property inductive.
 The cover shows that the free inputs do not keep a capture away from POST_LIMIT. The search on RESERVE 4 shows that
 five words of reserve are needed as well as enough. The proof does not model the test modes. In capture mode every
 group is clocked on the common edge, so the pipeline runs as in functional mode, but that is not proved.
+
+Read data after a write
+-----------------------
+
+``scripts/read_data_proof.sh`` (``make check-read-data``) proves with SymbiYosys that the SCK side loads the FCLK
+side's read data only when the access of its own request left it there, so a performed write is never the last
+access to have ended when a data word is loaded, and survivor 92 of seed 2 cannot change an output. The harness
+(tests/formal/read_data.sv) instantiates ``botley_clock``, ``botley_spi`` and ``botley_regs``, wired as in
+``botley_core``, and starts them in reset with SPI_CS_N high. After that RST_N, FCLK, SCK, SPI_CS_N and SPI_MOSI are
+free, the edges of each clock free of the others (``multiclock on``), and so is every input of the register block
+from the capture path, the statistics and memory words and their valid bits among them. The proof therefore holds for
+any ratio of SCK to FCLK, with FCLK stopped, for RST_N pulses shorter than the interface allows and for SPI_CS_N
+rising anywhere in a word. TEST_MODE is a free constant. In the test modes the group clocks of the register block
+and the SPI target are free as well, which covers their staggered and common pulses in the RTL, where no scan chain is
+stitched yet. The clock gates pass FCLK, which is exact in functional mode. The RTL's own assertions are removed and
+only the harness's are proved.
+
+The harness notes which event last ended on the FCLK side, at the edge where the register block flips the
+acknowledge, with the request toggle of that access. The event is RST_N, a read, a request dropped in the reset
+hold-off, or a performed write, which is counted although the RTL leaves the read data as it is. While the SCK side
+counts the first bit of a read word with its fetch acknowledged, which is when its falling edge copies the read data
+into the MISO shift register, the harness asserts that the last event is not a write. It also asserts that the event
+is the read or the drop of the current request toggle, or RST_N with the toggle still clear.
+
+The mutant clears the read data at exactly the edges where the harness notes a write, and the read data goes nowhere
+but that copy. The two designs therefore hold different read data only while a write is the last event, which the
+first assertion excludes at every copy, and SPI_MISO is the same. The second assertion is stronger than the mutant
+needs. Because the toggle has one bit, it tells the current request from the one before it but not from one two
+requests back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Input
+     - Result
+     - Seconds
+   * - prove (abc pdr, unbounded)
+     - RTL
+     - passes: both assertions proved
+     - PROVE_SECONDS
+   * - reach (cover, up to 140 steps)
+     - RTL
+     - REACH_RESULT
+     - REACH_SECONDS
+   * - search (bounded, 90 steps), ``--selftest``
+     - memory read acknowledged as it starts (tests/cases/read_data/early_acknowledge.patch)
+     - fails at step 65: a test-mode read of address 0x4000 copies the read data while RST_N is still its last
+       writer and the request toggle is set
+     - 14
+   * - prove
+     - the same patch
+     - fails at step 74 on the same assertion
+     - 33
+
+RUN_NOTE The proof rests on two-valued flip-flops and does not model metastability in the synchronizers.
 
 Four-state simulation
 ---------------------

@@ -63,7 +63,7 @@ if [ "$mode" = selftest ]; then
     fail "self-test: the search passed with the early acknowledge"
   fi
   grep -q 'DONE (FAIL' "$out/search.log" || fail "self-test: the search ended without a verdict (see $out/search.log)"
-  line=$(grep -n 'assert (source == SOURCE_RESET' tests/formal/read_data.sv | cut -d: -f1)
+  line=$(grep -n 'assert (source != SOURCE_WRITE' tests/formal/read_data.sv | cut -d: -f1)
   grep -q "failed assertion .* at read_data.sv:$line\." "$out/search.log" \
     || fail "self-test: the failing assertion is not the owner of the read data (line $line)"
   echo "PASS self-test: a load of read data from another request was found as it must be"

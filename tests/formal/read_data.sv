@@ -196,11 +196,11 @@ module botley_read_data_formal
   assign load = u_spi.clear_n && u_spi.is_read && u_spi.bit_count == 6'd32 && u_spi.fetch_done;
 
   // The SCK side loads only what its own request left
-  // With no request since RST_N the toggle is still clear, and the read data is the reset value.
+  // With no request since RST_N the toggle is still clear, and the read data is the reset value. One assertion
+  // keeps pdr on one property, which takes it minutes where two took from minutes to over half an hour.
   always_comb begin
     if (load) begin
-      assert (source != SOURCE_WRITE);
-      assert (source == SOURCE_RESET ? !request : source_toggle == request);
+      assert (source != SOURCE_WRITE && (source == SOURCE_RESET ? !request : source_toggle == request));
     end
   end
 

@@ -69,8 +69,9 @@ Open, each with its row in signoff/pending and its record in runs/pass6.rst:
 - sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2 (a 'tool:' row, tried
   again with signoff 1.6d in S7 to S13 with the same result; `make check-signal-layers` stands in and passes).
 
-Weaknesses found and not mended: survivors 92 and 99 of mutant seed 2 have no test, since neither reaches a pin
-within the interface (runs/bench.rst); the power analysis counts about a quarter of the SRAM writes in the workload,
+Weaknesses found and not mended: survivor 99 of mutant seed 2 has no test, since it reaches no pin within the
+interface, and survivor 92 has none either, but `make check-read-data` proves that it changes no output
+(runs/bench.rst); the power analysis counts about a quarter of the SRAM writes in the workload,
 so sign-off's power and IR figures are low, and `make check-ir-drop` corrects the SRAM power (runs/ir.rst); the
 ECO's final timing does not check slew or capacitance, so S13's clock slew miss reached sign-off.
 

@@ -305,12 +305,12 @@ The harness notes which event last ended on the FCLK side, at the edge where the
 acknowledge, with the request toggle of that access. The event is RST_N, a read, a request dropped in the reset
 hold-off, or a performed write, which is counted although the RTL leaves the read data as it is. While the SCK side
 counts the first bit of a read word with its fetch acknowledged, which is when its falling edge copies the read data
-into the MISO shift register, the harness asserts that the last event is not a write. It also asserts that the event
-is the read or the drop of the current request toggle, or RST_N with the toggle still clear.
+into the MISO shift register, the harness asserts that the last event is not a write, and that it is the read or
+the drop of the current request toggle, or RST_N with the toggle still clear.
 
 The mutant clears the read data at exactly the edges where the harness notes a write, and the read data goes nowhere
 but that copy. The two designs therefore hold different read data only while a write is the last event, which the
-first assertion excludes at every copy, and SPI_MISO is the same. The second assertion is stronger than the mutant
+assertion excludes at every copy, and SPI_MISO is the same. The part on the toggle is stronger than the mutant
 needs. Because the toggle has one bit, it tells the current request from the one before it but not from one two
 requests back.
 
@@ -323,23 +323,31 @@ requests back.
      - Seconds
    * - prove (abc pdr, unbounded)
      - RTL
-     - passes: both assertions proved
-     - PROVE_SECONDS
+     - passes: the assertion is proved
+     - 1082
    * - reach (cover, up to 140 steps)
      - RTL
-     - REACH_RESULT
-     - REACH_SECONDS
+     - a data word copied from its own read at step 70 in functional mode and at step 65 in a test mode, a
+       performed write in functional mode at step 123
+     - 825
    * - search (bounded, 90 steps), ``--selftest``
      - memory read acknowledged as it starts (tests/cases/read_data/early_acknowledge.patch)
-     - fails at step 65: a test-mode read of address 0x4000 copies the read data while RST_N is still its last
+     - fails at step 65: a test-mode read of address 0x50F7 copies the read data while RST_N is still its last
        writer and the request toggle is set
-     - 14
+     - 11
    * - prove
      - the same patch
-     - fails at step 74 on the same assertion
-     - 33
+     - fails at step 67 on the same assertion
+     - 14
 
-RUN_NOTE The proof rests on two-valued flip-flops and does not model metastability in the synchronizers.
+The prove time is from ``make check-read-data`` at commit ``6dd5977``, beside two other proof runs. That run's
+reach task was stopped for time, and the reach time is from ``sby -f read_data.sby reach`` on a copy of the same
+commit. The self-test time is from ``make test-read-data``, and the prove on the patch ran with ``sby -f
+read_data.sby prove`` in a copy of the self-test's folder. The time of abc pdr varies much from run to run. The
+same assertion passed in 143 s on the harness before its last comment, and with the two parts of the check as two
+assertions runs took 304 s and 1116 s, or were stopped undecided after 36 minutes. Until its time is steady the
+check is not part of ``make ci``. The proof rests on two-valued flip-flops and does not
+model metastability in the synchronizers.
 
 Four-state simulation
 ---------------------

@@ -197,7 +197,7 @@ module botley_read_data_formal
 
   // The SCK side loads only what its own request left
   // With no request since RST_N the toggle is still clear, and the read data is the reset value. One assertion
-  // keeps pdr on one property, which takes it minutes where two took from minutes to over half an hour.
+  // keeps pdr on one property.
   always_comb begin
     if (load) begin
       assert (source != SOURCE_WRITE && (source == SOURCE_RESET ? !request : source_toggle == request));

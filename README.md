@@ -69,8 +69,9 @@ Open, each with its row in signoff/pending and its record in runs/pass6.rst:
 - sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2 (a 'tool:' row, tried
   again with signoff 1.6d in S7 to S13 with the same result; `make check-signal-layers` stands in and passes).
 
-Weaknesses found and not mended: survivors 92 and 99 of mutant seed 2 have no test, since neither reaches a pin
-within the interface (runs/bench.rst); the power analysis counts about a quarter of the SRAM writes in the workload,
+Weaknesses found and not mended: survivor 99 of mutant seed 2 has no test, since it reaches no pin within the
+interface, and survivor 92 has none either, but `make check-read-data` proves that it changes no output
+(runs/bench.rst); the power analysis counts about a quarter of the SRAM writes in the workload,
 so sign-off's power and IR figures are low, and `make check-ir-drop` corrects the SRAM power (runs/ir.rst); the
 ECO's final timing does not check slew or capacitance, so S13's clock slew miss reached sign-off.
 
@@ -124,6 +125,7 @@ flow is copied into the repository.
 | `make timing` | Slow-corner timing of the placed database in func, shift and capture |
 | `make units` | Synthesized cells per unit |
 | `make check-post-limit` | Formal proof (SymbiYosys) that no record word is written at or beyond POST_LIMIT in functional mode; `make test-post-limit` is its self-test |
+| `make check-read-data` | Formal proof (SymbiYosys) that in functional mode the SPI target loads only read data left by the access of its own request; `make test-read-data` is its self-test |
 | `make check-floorplan` | Floorplan, pad ring, pin list, macro, keep-out, port register and scan chain check |
 | `make picture` | The layout picture in runs/pictures |
 | `make picture-final` | The final die without fill in runs/pictures/final.png, the cells coloured by unit |

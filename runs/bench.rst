@@ -370,8 +370,9 @@ reach task was stopped for time, and the reach time is from ``sby -f read_data.s
 commit. The self-test time is from ``make test-read-data``, and the prove on the patch ran with ``sby -f
 read_data.sby prove`` in a copy of the self-test's folder. The time of abc pdr varies much from run to run. The
 same assertion passed in 143 s on the harness before its last comment, and with the two parts of the check as two
-assertions runs took 304 s and 1116 s, or were stopped undecided after 36 minutes. Until its time is steady the
-check is not part of ``make ci``. The proof rests on two-valued flip-flops and does not
+assertions runs took 304 s and 1116 s, or were stopped undecided after 36 minutes. A later ``make check-read-data`` at commit ``fb91e3b``, beside a flow run, passed whole in 27 min 23 s: prove
+750 s and reach 893 s, with the same three covers reached at steps 65, 70 and 123. ``make test-read-data`` there
+failed its search in 10 s as required. Until its time is steady the check is not part of ``make ci``. The proof rests on two-valued flip-flops and does not
 model metastability in the synchronizers.
 
 Four-state simulation

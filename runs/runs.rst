@@ -323,3 +323,21 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - LVS clean; no antenna net, slew or capacitance pin; 2 clock pins at 152.4 and 151.2 ps at the typical corner
      - 885,122 (make cell-area)
      - pass6.rst
+   * - T5 ECO round 1 (func) with flow/eco.tcl of 56c94e6 on F13's route (trial)
+     - One ECO round
+     - +0.159 / not timed / not timed
+     - 0
+     - -0.156 func slow (F13's round 1: -0.153; mended by later rounds)
+     - 0
+     - 24 far clock branches beside their drivers; clock pin slew at most 110.0 ps at typical (F13's round 1: 154.0)
+     - not recorded
+     - pass7.rst
+   * - T6 ECO round 6 (shift) with flow/eco.tcl of 56c94e6 on F13's fifth round (trial)
+     - One ECO round
+     - +1.078 / +1.059 / not timed
+     - 0
+     - +0.054 slow, +0.050 fast (shift), +0.044 fast (capture)
+     - 0
+     - 8 SCK flip-flops moved to the SCK tree's first net; insertion 3.444 ns and skew 0.460 ns in shift and capture (slow)
+     - not recorded
+     - pass7.rst

@@ -166,17 +166,21 @@ route: $(FLOW_DIR)/routed.odb
 # S4). A func round balances the FCLK tree, which moves group 3's clock and the SCK-domain
 # flip-flops behind it in the test modes: ending on func, runs F8 and F10 missed hold in shift
 # and capture by 0.105 and 0.273 ns (SPI_MOSI to u_spi/is_read), which no later round timed.
+# A closing round in func follows, with only the repairs judged on the extracted view: in
+# run F14 the sixth round's repairs, timed on placement estimates, left func and shift setup at
+# -0.613 ns after their route.
 ECO_ROUNDS := 1:func:routed:eco1 2:shift:eco1:eco2 3:func:eco2:eco3 4:shift:eco3:eco4 5:func:eco4:eco5 \
-	6:shift:eco5:final
+	6:shift:eco5:eco6 7:func:eco6:final:closing
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	@echo "stage: eco"
 	@start=$$(date +%s); \
 	for entry in $(ECO_ROUNDS); do \
-	  IFS=: read -r round mode input output <<< "$$entry"; \
+	  IFS=: read -r round mode input output kind <<< "$$entry"; \
 	  corners="slow fast"; if [ $$mode != func ]; then corners=slow; fi; \
+	  closing=0; if [ "$$kind" = closing ]; then closing=1; fi; \
 	  INPUT_STAGE=$$input $(OPENROAD) -log $(LOGS)/extract_$$input.log flow/extract.tcl > /dev/null \
 	    || { tail -20 $(LOGS)/extract_$$input.log; exit 1; }; \
-	  script -qefc "env ROUND=$$round MODE=$$mode CORNERS='$$corners' INPUT_STAGE=$$input OUTPUT_STAGE=$$output \
+	  script -qefc "env ROUND=$$round MODE=$$mode CORNERS='$$corners' CLOSING=$$closing INPUT_STAGE=$$input OUTPUT_STAGE=$$output \
 	    $(OPENROAD) flow/eco.tcl" $(LOGS)/eco_$$round.log > /dev/null || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
 	  echo "stage: eco round $$round ($$mode) done after $$(( $$(date +%s) - start )) s"; \
 	done; \

@@ -85,6 +85,10 @@ proc split_far_clock_net {net prefix gap} {
 # generated clocks take their latency from both (see flow/cts_repair.tcl).
 set mode $::env(MODE)
 set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
+# A closing round (CLOSING=1) makes only the repairs judged on the extracted view: no clock
+# balancing, repair_design or repair_timing, whose placement estimates read the nets that they
+# change up to 1.3 ns better than the route made them (run F14, round 6).
+set closing [expr {[info exists ::env(CLOSING)] && $::env(CLOSING)}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 read_db $::env(FLOW_DIR_ABS)/$::env(INPUT_STAGE).odb
 if {$corners eq "slow fast"} {
@@ -181,7 +185,7 @@ puts "eco: [dict size $over] gate pins over the antenna ratio get a diode"
 # round the earliest sink (2.017 ns, a channel 0 counter) was 0.639 ns before the latest at
 # the slow corner in func and 0.792 ns in the test modes (run F4), so the last round
 # balances again on the wires of the rounds before.
-if {$mode eq "func"} {
+if {$mode eq "func" && !$closing} {
 set ::root [pad_core_net [port_pad FCLK]]
 array unset ::spans
 lassign [span $::root] earliest latest
@@ -494,6 +498,7 @@ foreach iterm $slow_loads {
 }
 puts "eco: slew over the limit at [llength $slow_drivers] drivers and [llength $slow_loads] load pins, each buffered"
 
+if {!$closing} {
 # Slew, capacitance and fanout first: the nets led round the SRAM block broke them after
 # the route (410 slew and 135 capacitance misses at the slow corner in run S2)
 repair_design
@@ -504,6 +509,7 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 # placement estimates, which read the limit loop 0.31 ns better than sign-off did after
 # their route (run F8: +0.03 against -0.28 ns).
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 5
+}
 puts "eco: round $round in $mode after the repairs (new nets on placement estimates)"
 report_worst_slack -max
 report_worst_slack -min

@@ -341,3 +341,21 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - 8 SCK flip-flops moved to the SCK tree's first net; insertion 3.444 ns and skew 0.460 ns in shift and capture (slow)
      - not recorded
      - pass7.rst
+   * - F14 clean make signoff at commit 56c94e6 (checkout at 67e0877 from the route on)
+     - ECO check failed; no GDS
+     - ECO check: -0.613 / -0.613 / +1.124
+     - -16.794 (func and shift)
+     - +0.050 slow, +0.053 fast (func and shift), +0.032 fast (capture)
+     - 0
+     - clock pin slew at most 109.4 ps at typical (sign-off clocks, 0 of 7265 over); FCLK insertion 3.455 ns in every mode
+     - not recorded
+     - pass7.rst
+   * - T7 closing ECO round (func) with the flow of ae12439 on F14's final database (trial)
+     - One ECO round and GDS
+     - ECO check: +1.071 / +1.091 / +1.131
+     - 0
+     - +0.051 slow, +0.050 / +0.053 / +0.032 fast (func / shift / capture)
+     - 0
+     - 13 drivers made buf_8, 16 nets routed again, no antenna pin after the route
+     - not recorded
+     - pass7.rst

@@ -14,17 +14,26 @@ clock tree buffers in black, and the pad ring.
 
 ## Status
 
-The design is **not signed off**. Run F13 is the run of record. `make signoff NUM_CORES=7` built it in one build
-folder, which began empty: synthesis through the route at commit `926b8ac`, the ECO (six rounds: func, shift, func,
-shift, func, shift) and its final timing at `ea970ea` after an earlier attempt (run F12) from the same route, then
-GDS with seal ring and fill, `signoff run` and the own checks at `06836a0`. Every flow file that a stage reads is
-the same at the three commits from the stage on, so make took each finished stage by content (runs/pass6.rst). Its
-sign-off S13 gives SIGNOFF FAIL with 27 checks passed, DRC (3,893 s), LVS, antenna, electrical, slack, placement,
-power, IR drop, gate-level simulation, mutants, equivalence and the die-area goal among them. Clocks failed on two
-clock pins at the typical corner (152.4 and 151.2 ps against 150 ps), and record on runs/signoff.csv, which held
-F11's figures and is since rewritten from F13 (`signoff run --only ... --record`). The routing top_layer 'tool:' row
-stays open. The figures below come from F13 and S13 (flow of commit `ea970ea`, RTL of commit `322de05`) unless a row
-names another run.
+The design is **not signed off**. The last complete run is F13, whose sign-off S13 gave SIGNOFF FAIL with 27
+checks passed, DRC (3,893 s), LVS, antenna, electrical, slack, placement, power, IR drop, gate-level simulation,
+mutants, equivalence and the die-area goal among them. `make signoff NUM_CORES=7` built it in one build folder that
+began empty: synthesis through the route at commit `926b8ac`, the ECO at `ea970ea`, GDS, `signoff run` and the own
+checks at `06836a0` (runs/pass6.rst). S13 failed clocks on two clock pins at the typical corner (152.4 and 151.2 ps
+against 150 ps), and the own clock tree check missed FCLK insertion in shift and capture (3.527 ns against 3.5 ns).
+
+Both misses were traced and mended in the ECO (runs/pass7.rst). A far clock branch buffer now stands beside its
+driver, so that its long wire no longer loads the leaf, and SCK flip-flops still late in the test modes hang on the
+SCK tree's first net. Run F14, a clean `make signoff` at commit `56c94e6`, met both: sign-off's clocks check passed
+every slew item (109.4 ps at most at typical) and `make check-clock-tree` passed every mode and corner (insertion
+3.455 ns, skew 0.499 ns at most). Its ECO check then stopped it, because the sixth round's repairs, timed on
+placement estimates, left func and shift setup at -0.613 ns after their route. The ECO now ends with a closing
+round that repairs only on the extracted view. Trial T7 ran that round on F14's final database and met every mode
+and corner in the ECO check (setup +1.071 ns, hold +0.032 ns at worst). Sign-off S14 of T7's database, with the GDS
+built by hand, is described below. A clean `make signoff` of the current flow has not been run: on this machine F14
+took 61 min to the route and 128 min for the ECO, and sign-off takes over an hour more.
+
+The figures below come from F13 and S13 (flow of commit `ea970ea`, RTL of commit `322de05`) unless a row names
+another run.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -37,7 +46,7 @@ names another run.
 | FREEZE and IRQ at the pad within 12 ns of FCLK | settled 9.44 ns after the edge at the slow corner (TRIGGERED, slack +2.260 ns; FREEZE and IRQ less); in shift the latest scan output IRQ settles at 10.15 ns | S13 |
 | Outputs into a 10 pF board load | every output timed into 10 pF; the output pads are listed as macro pins held to their tables, and electrical passes | S13 |
 | 90 pads: 70 signal, 6 core VDD, 6 core VSS, 8 I/O supply, core supply on every edge | 70 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS; core VDD and VSS on every edge (doc/pins.rst) | F13 |
-| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 3.444 / 2.195 / 1.487 ns in func and 3.527 / 2.243 / 1.488 ns in shift and capture (slow / typical / fast): the test modes miss at the slow corner by 27 ps; SCK in func 2.528 / 1.596 ns (slow / typical). FCLK skew 0.396 / 0.297 / 0.291 ns in func and 0.572 / 0.375 / 0.292 ns in shift and capture: met | F13 |
+| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 3.455 / 2.198 / 1.473 ns in every mode (slow / typical / fast); SCK in func 2.329 / 1.477 / 0.974 ns. FCLK skew 0.400 / 0.308 / 0.284 ns in func and 0.499 / 0.334 / 0.284 ns in shift and capture. F13 missed insertion in the test modes at 3.527 ns | F14 (`make check-clock-tree`) |
 | Static IR drop at most 2% at 1.25 times each load | workload, the heavier load at 50.42 mW: 0.372% VDD and 0.296% VSS at 1.25 times (3.57 and 2.84 mV at the load); shift load at 28.27 mW: 0.195% and 0.166%; own check with the SRAM power corrected (runs/ir.rst). Sign-off's ir check passes | F13 |
 | TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F13 |
 | Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F13 |
@@ -52,28 +61,26 @@ Closed: specification and review table, reference model, RTL, self-checking test
 mutants in CI, the POST_LIMIT proof), constraints for the three modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze
 (outline below), the flow from synthesis to GDS with seal ring and density fill and a timing ECO on sign-off's view,
 run as one `make signoff`, setup, hold and recovery in every mode and corner, slew and capacitance, antenna, the
-limit loop, FCLK skew at every corner, DRC and LVS, scan shift simulation of every chain on the final netlist,
+limit loop, FCLK skew and insertion at every corner and clock pin slew (F14), the mutant survivors of seed 2
+(99 caught by reads with FCLK stopped, 92 proved to change no output), DRC and LVS, scan shift simulation of every chain on the final netlist,
 four-state simulation, TopMetal2 spacing, IR drop for both loads, hold buffer area, group balance, the pin list
 (doc/pins.rst), the hand-off views (`make handoff` and `make check-handoff` on F13: 15 of 15 checks, the Liberty's
 port timing within 0.0001 ns of static timing on sign-off's parasitics at each corner, the SPEF of each corner
 equal to sign-off's in nets and capacitance), the integration notes (doc/integration.rst), CI.
 
-Open, each with its row in signoff/pending and its record in runs/pass6.rst:
+Open:
 
-- Clock pin slew at the typical corner: 152.4 and 151.2 ps at two flip-flops of channel 16, against 150 ps (S13).
-  Their leaf also drives a far-split buffer that the ECO's first round placed 257 um away, and no ECO round repairs
-  clock slew.
-- FCLK insertion at the slow corner in shift and capture: 3.527 ns against 3.5 ns, at the SPI target's
-  falling-edge flip-flops behind the SCK multiplexer, which count from the FCLK pad's slow fall. The ECO's trim left
-  no delay cell on their paths; a test tap ahead of group 3's root and trunk buffers was not tried.
-- sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2 (a 'tool:' row, tried
-  again with signoff 1.6d in S7 to S13 with the same result; `make check-signal-layers` stands in and passes).
+- No complete run of the current flow. F14 stopped at its ECO check (setup -0.613 ns in func and shift at the slow
+  corner), and the closing round that mends it has run only as trial T7 on F14's database (runs/pass7.rst).
+- sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2. It stays a 'tool:'
+  row in signoff/pending, tried again with signoff 1.6d on F13's database with the same result, and signoff's
+  layout guide says that ports count. `make check-signal-layers` stands in and passes.
 
-Weaknesses found and not mended: survivor 99 of mutant seed 2 has no test, since it reaches no pin within the
-interface, and survivor 92 has none either, but `make check-read-data` proves that it changes no output
-(runs/bench.rst); the power analysis counts about a quarter of the SRAM writes in the workload,
-so sign-off's power and IR figures are low, and `make check-ir-drop` corrects the SRAM power (runs/ir.rst); the
-ECO's final timing does not check slew or capacitance, so S13's clock slew miss reached sign-off.
+Weaknesses found and not mended: survivor 92 of mutant seed 2 has no killing test, because no pin shows it, and
+`make check-read-data` proves that it changes no output (runs/bench.rst); the power analysis counts about a quarter
+of the SRAM writes in the workload, so sign-off's power and IR figures are low, and `make check-ir-drop` corrects
+the SRAM power (runs/ir.rst); the ECO check prints the slowest clock pin of each mode and corner but does not fail
+on it, so clock slew is judged by sign-off alone.
 
 ## Release 1.0
 
@@ -131,7 +138,7 @@ flow is copied into the repository.
 | `make picture-final` | The final die without fill in runs/pictures/final.png, the cells coloured by unit |
 | `make mouth-crossings` | The nets whose routed wires cross the pin channel mouths of the final database, by driver |
 | `make cell-area` | The standard-cell area by class in every stage database (runs/area.rst) |
-| `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds), and GDS stages |
+| `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds and a closing round), and GDS stages |
 | `make timing-final` | Slow-corner timing of the final database in every mode on its own extraction |
 | `make pins` | The pin list in doc/pins.rst, from the final database |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |

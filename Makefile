@@ -425,15 +425,15 @@ check-scan-enable:
 
 # proof that no word is written at POST_LIMIT, and its self-test on a reserve of four words
 check-post-limit:
-	scripts/post_limit_proof.sh --out $(BUILD)/post_limit
+	scripts/formal_proof.sh post_limit --out $(BUILD)/post_limit
 test-post-limit:
-	scripts/post_limit_proof.sh --selftest --out $(BUILD)/post_limit_selftest
+	scripts/formal_proof.sh post_limit --selftest --out $(BUILD)/post_limit_selftest
 
 # proof that the SCK side loads only the read data of its own request, and its self-test on an early acknowledge
 check-read-data:
-	scripts/read_data_proof.sh --out $(BUILD)/read_data
+	scripts/formal_proof.sh read_data --out $(BUILD)/read_data
 test-read-data:
-	scripts/read_data_proof.sh --selftest --out $(BUILD)/read_data_selftest
+	scripts/formal_proof.sh read_data --selftest --out $(BUILD)/read_data_selftest
 check-four-state: $(FINAL)
 	scripts/four_state_sim.sh
 	DATABASE=$(FINAL) NETLIST_OUT=$(FLOW_DIR_ABS)/final.v $(OPENROAD) -log $(LOGS)/write_netlist.log flow/write_netlist.tcl > /dev/null

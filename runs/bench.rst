@@ -267,7 +267,7 @@ Each survivor was judged as follows.
 Writes at POST_LIMIT
 --------------------
 
-``scripts/post_limit_proof.sh`` (``make check-post-limit``) proves with SymbiYosys that in functional mode the
+``scripts/formal_proof.sh post_limit`` (``make check-post-limit``) proves with SymbiYosys that in functional mode the
 allocator is never handed a post-region word at or beyond POST_LIMIT, so ERR_OVERRUN never sets and survivors 92 of
 seed 3 and 104 of seed 2 cannot change an output. The harness (tests/formal/post_limit.sv) instantiates
 ``botley_core`` with TEST_MODE and SCAN_EN low and starts it in reset. RST_N, the fail bus and the masked fail vector,
@@ -313,7 +313,7 @@ group is clocked on the common edge, so the pipeline runs as in functional mode,
 Read data after a write
 -----------------------
 
-``scripts/read_data_proof.sh`` (``make check-read-data``) proves with SymbiYosys that the SCK side loads the FCLK
+``scripts/formal_proof.sh read_data`` (``make check-read-data``) proves with SymbiYosys that the SCK side loads the FCLK
 side's read data only when the access of its own request left it there, so a performed write is never the last
 access to have ended when a data word is loaded, and survivor 92 of seed 2 cannot change an output. The harness
 (tests/formal/read_data.sv) instantiates ``botley_clock``, ``botley_spi`` and ``botley_regs``, wired as in

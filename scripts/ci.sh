@@ -38,8 +38,8 @@ step "scan-enable rest" scripts/scan_enable_check.sh
 step "scan-enable rest self-test" scripts/scan_enable_check.sh --selftest
 step "four-state simulation" scripts/four_state_sim.sh
 step "four-state simulation self-test" scripts/four_state_sim.sh --selftest
-step "post-limit proof" scripts/post_limit_proof.sh
-step "post-limit proof self-test" scripts/post_limit_proof.sh --selftest --out build/post_limit_selftest
+step "post-limit proof" scripts/formal_proof.sh post_limit
+step "post-limit proof self-test" scripts/formal_proof.sh post_limit --selftest --out build/post_limit_selftest
 step "fill on bad layouts" make test-fill
 step "flow through global placement" make ci-place
 step "CI checks on bad cases" make test-ci-checks

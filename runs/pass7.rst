@@ -164,3 +164,47 @@ again, with no antenna pin after the route. Its ECO check passed every mode and 
 
 The slowest clock pin is 108.7 ps at the typical corner. Rounds 1 to 6 of ``ae12439`` are those of ``56c94e6``, so a
 make run at that commit, at 7 threads, should repeat F14 and end with T7's round. That run has not been made.
+
+Sign-off S14 of T7's database
+-----------------------------
+
+T7's database was streamed by flow/gds.sh, run by hand in the scratch folder (seal ring and fill, 7 min), and
+``signoff run signoff/botley.toml`` judged it from a checkout of ``e18ce5b``. S14 is a trial and not a run of
+record, since no single make run built that database. Its verdict is SIGNOFF FAIL with 28 checks passed. Two did not pass:
+
+- record, on one of 20 items: excepted_endpoints 58,850 against 58,846 in runs/signoff.csv, which holds F13's
+  figures. The csv is written with ``--record`` from a run of record, and S14 is not one.
+- routing, open on its 'tool:' top_layer row alone.
+
+Slack passed 57 of 57 items, equal to the ECO check to the picosecond: setup +1.071 / +1.091 / +1.131 ns (func /
+shift / capture) and hold +0.051 ns at the slow corner, hold +0.032 ns at worst at the fast corner (capture). Clocks
+passed 33 of 33, with the slowest clock pin at 108.7 ps at the typical corner.
+LVS passed 24 of 24 in 2609 s. DRC passed 3 of 3 in 4135 s. The mutants check's survivors are the default draw's 3, 8, 9 and 107, as
+before.
+
+The own checks were run by hand on the same database from the same checkout, with make where a target takes
+CHECK_DATABASE and with the scripts otherwise. Every one passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check_clock_tree (9 modes and corners)
+     - FCLK insertion 3.452 ns and skew 0.397 / 0.496 ns (func / test modes) at the slow corner
+   * - check_hold_buffers
+     - 517 delay cells, 8,310 um2 of 875,267 um2 cell area, 0.95%
+   * - check_signal_layers
+     - 2,433,744 wire and via shapes of 41,001 routed nets, all on Metal1 to Metal5
+   * - check_tm2_spacing
+     - no pair closer than 5 um over 50 um
+   * - scan_shift_sim
+     - four chains of 1818, 1801, 1802 and 1818 flip-flops, 0 errors
+   * - four_state_sim
+     - RTL and final netlist, 1859 FCLK edges each
+   * - check_floorplan (F14's placed database)
+     - 50 checks passed
+   * - scan_enable_check
+     - passes
+   * - ir_drop (typical corner, 1.25 times each load)
+     - workload 50.44 mW: VDD 0.372%, VSS 0.296%; shift 28.32 mW: VDD 0.195%, VSS 0.167%

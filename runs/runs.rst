@@ -359,3 +359,12 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - 13 drivers made buf_8, 16 nets routed again, no antenna pin after the route
      - not recorded
      - pass7.rst
+   * - S14 sign-off of T7's database, GDS made by hand, at commit e18ce5b (trial, not a run of record)
+     - GDS and sign-off
+     - sign-off: +1.071 / +1.091 / +1.131
+     - 0
+     - +0.051 slow, +0.050 / +0.053 / +0.032 fast (func / shift / capture)
+     - 0
+     - DRC (4135 s) and LVS clean; clock pin slew 108.7 ps at typical; SIGNOFF FAIL on record only, routing open ('tool:')
+     - 886,130 (sign-off)
+     - pass7.rst

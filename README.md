@@ -29,8 +29,11 @@ every slew item (109.4 ps at most at typical) and `make check-clock-tree` passed
 placement estimates, left func and shift setup at -0.613 ns after their route. The ECO now ends with a closing
 round that repairs only on the extracted view. Trial T7 ran that round on F14's final database and met every mode
 and corner in the ECO check (setup +1.071 ns, hold +0.032 ns at worst). Sign-off S14 of T7's database, with the GDS
-built by hand, is described below. A clean `make signoff` of the current flow has not been run: on this machine F14
-took 61 min to the route and 128 min for the ECO, and sign-off takes over an hour more.
+built by hand at commit `e18ce5b`, gave SIGNOFF FAIL with 28 checks passed, DRC (4,135 s) and LVS among them: only
+record failed (runs/signoff.csv holds F13's figures and is rewritten only from a run of record) and routing stayed
+open on its 'tool:' row. Every own check passed on that database. S14 is a trial, not a run of record, because no
+single make run built its database. A clean `make signoff` of the current flow has not been run: on this machine F14
+took 61 min to the route and 128 min for the ECO, and sign-off took 74 min more.
 
 The figures below come from F13 and S13 (flow of commit `ea970ea`, RTL of commit `322de05`) unless a row names
 another run.
@@ -71,7 +74,9 @@ equal to sign-off's in nets and capacitance), the integration notes (doc/integra
 Open:
 
 - No complete run of the current flow. F14 stopped at its ECO check (setup -0.613 ns in func and shift at the slow
-  corner), and the closing round that mends it has run only as trial T7 on F14's database (runs/pass7.rst).
+  corner), and the closing round that mends it has run only as trial T7 on F14's database, signed off as trial S14
+  (runs/pass7.rst). The next run of record is `make signoff NUM_CORES=7` at commit `ae12439` or later, followed by
+  `signoff run --record` for runs/signoff.csv.
 - sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2. It stays a 'tool:'
   row in signoff/pending, tried again with signoff 1.6d on F13's database with the same result, and signoff's
   layout guide says that ports count. `make check-signal-layers` stands in and passes.

@@ -33,7 +33,7 @@ built by hand at commit `e18ce5b`, gave SIGNOFF FAIL with 28 checks passed, DRC 
 record failed (runs/signoff.csv holds F13's figures and is rewritten only from a run of record) and routing stayed
 open on its 'tool:' row. Every own check passed on that database. S14 is a trial, not a run of record, because no
 single make run built its database. A clean `make signoff` of the current flow has not been run: on this machine F14
-took 61 min to the route and 128 min for the ECO, and sign-off took 74 min more.
+took 75 min to the route and 128 min for the ECO, and sign-off took 74 min more.
 
 The figures below come from F13 and S13 (flow of commit `ea970ea`, RTL of commit `322de05`) unless a row names
 another run.

@@ -182,6 +182,14 @@ passed 33 of 33, with the slowest clock pin at 108.7 ps at the typical corner.
 LVS passed 24 of 24 in 2609 s. DRC passed 3 of 3 in 4135 s. The mutants check's survivors are the default draw's 3, 8, 9 and 107, as
 before.
 
+runs/signoff.csv was then rewritten from S14's database, with ``signoff run signoff/botley.toml --only
+bench,exceptions,constrained,sdc,slack,power,size,routing --record`` and ``--only placement --record`` from the same
+checkout (the runs took 226 s and 15 s; every check in them passed but routing, open on its 'tool:' row). Seven
+figures moved: cell area 885,122 to 886,131 um2, excepted endpoints 58,846 to 58,850, timed endpoints 80,804 to
+80,806, setup +1.060 to +1.071 ns, hold +0.013 to +0.032 ns, power 33.638 to 33.653 mW and wire length 4.280 to
+4.286 m. A make run that repeats F14 and T7 should then pass record; one that does not is recorded again from its
+own sign-off.
+
 The own checks were run by hand on the same database from the same checkout, with make where a target takes
 CHECK_DATABASE and with the scripts otherwise. Every one passed:
 

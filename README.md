@@ -30,7 +30,7 @@ placement estimates, left func and shift setup at -0.613 ns after their route. T
 round that repairs only on the extracted view. Trial T7 ran that round on F14's final database and met every mode
 and corner in the ECO check (setup +1.071 ns, hold +0.032 ns at worst). Sign-off S14 of T7's database, with the GDS
 built by hand at commit `e18ce5b`, gave SIGNOFF FAIL with 28 checks passed, DRC (4,135 s) and LVS among them: only
-record failed (runs/signoff.csv holds F13's figures and is rewritten only from a run of record) and routing stayed
+record failed (runs/signoff.csv then held F13's figures; it now holds S14's, runs/pass7.rst) and routing stayed
 open on its 'tool:' row. Every own check passed on that database. S14 is a trial, not a run of record, because no
 single make run built its database. A clean `make signoff` of the current flow has not been run: on this machine F14
 took 75 min to the route and 128 min for the ECO, and sign-off took 74 min more.

@@ -5,8 +5,8 @@ Botley is a 32-channel fail capture memory in IHP SG13G2, delivered as a die of 
 90 pads, a seal ring and fill. It takes one fail vector per FCLK cycle at 100 MHz from the tester's fail bus, and you
 configure it and read its results over SPI. What the pins and registers do is specified in Botley interface.
 
-The figures come from run F13, the run of record, and from its sign-off S13, as each table or sentence names them.
-The design is not signed off yet (see Sign-off status).
+The figures come from run F15, the run of record, and from its sign-off S15, as each table or sentence names them.
+The worst slack of each port group is read from S15's timing reports by scripts/port_slacks.py.
 
 Pads and supplies
 -----------------
@@ -70,7 +70,7 @@ and every edge carries core supply pads, so you can feed VDD and VSS from all fo
      - 3.3 V
      - 3.0 V (slow), 3.6 V (fast)
 
-The 65 inputs use sg13g2_IOPadIn and the 5 outputs sg13g2_IOPadOut16mA (run F13).
+The 65 inputs use sg13g2_IOPadIn and the 5 outputs sg13g2_IOPadOut16mA (run F15).
 
 Clocks
 ------
@@ -103,7 +103,7 @@ Resets
 
 In the test modes RST_N clears every register directly. The constraints time it like a fail bus input launched at
 the FCLK edge (input delay 0 ns), reaching every register within one FCLK period, so change RST_N right after an
-FCLK edge there (recovery slack +1.060 ns at the slow corner in shift and capture, S13). SPI_CS_N does not clear
+FCLK edge there (recovery slack +1.131 ns at the slow corner in shift and capture, S15). SPI_CS_N does not clear
 the SPI target in the test modes, so begin each test-mode transaction with RST_N.
 
 Port timing
@@ -111,7 +111,7 @@ Port timing
 
 The constraints time each port against its clock at the pad with 5% derate, 0.3 ns setup uncertainty and 0.05 ns
 hold uncertainty. The table gives the budget of each port group and its worst sign-off slack over the three
-corners in func mode (S13).
+corners in func mode (S15).
 
 .. list-table::
    :header-rows: 1
@@ -124,35 +124,35 @@ corners in func mode (S13).
    * - FB_DATA, FB_ADDR, FB_VALID, FB_TRIG
      - Rising FCLK
      - Changes no earlier than 1.0 ns and settles no later than 4.5 ns after the edge
-     - +4.004 ns (FB_ADDR[1], slow)
-     - +0.054 ns (FB_ADDR[22], slow)
+     - +4.075 ns (FB_DATA[24], slow)
+     - +0.051 ns (FB_DATA[2], slow)
    * - SPI_MOSI
      - Falling SCK, sampled on the rising edge
      - Changes no earlier than the falling edge and settles no later than 32 ns after it
-     - +5.597 ns (slow)
-     - +40.047 ns (fast)
+     - +5.598 ns (slow)
+     - +40.030 ns (fast)
    * - SPI_CS_N
      - Falling SCK
      - As SPI_MOSI, into the asynchronous clears of the SPI target
-     - +3.574 ns recovery (slow)
-     - +0.529 ns removal (fast)
+     - +3.511 ns recovery (slow)
+     - +0.522 ns removal (fast)
    * - SPI_MISO
      - Falling SCK launches, rising edge samples
      - Settled no later than 10 ns after the falling edge (output delay 30 ns)
-     - +2.033 ns (slow)
-     - +42.504 ns (fast)
+     - +2.011 ns (slow)
+     - +42.512 ns (fast)
    * - FREEZE, IRQ, ARMED, TRIGGERED
      - Rising FCLK
      - Output within 12 ns of the edge
-     - +2.260 ns (TRIGGERED, slow)
-     - +2.843 ns (FREEZE, fast)
+     - +2.085 ns (TRIGGERED, slow)
+     - +2.886 ns (FREEZE, fast)
 
-Taken back to the pads, those slacks mean the following, uncertainty and derate included (S13):
+Taken back to the pads, those slacks mean the following, uncertainty and derate included (S15):
 
-* Hold each fail bus input stable from 1.50 ns before to 0.95 ns after the rising FCLK edge that samples it.
+* Hold each fail bus input stable from 1.42 ns before to 0.95 ns after the rising FCLK edge that samples it.
 * SPI_MOSI must be valid 2.40 ns before the rising SCK edge, and it may change from the falling edge on.
-* SPI_MISO changes between 2.55 ns (fast) and 7.67 ns (slow) after the falling SCK edge.
-* FREEZE, IRQ, ARMED and TRIGGERED change no earlier than 2.89 ns (fast) and settle no later than 9.44 ns (slow)
+* SPI_MISO changes between 2.56 ns (fast) and 7.69 ns (slow) after the falling SCK edge.
+* FREEZE, IRQ, ARMED and TRIGGERED change no earlier than 2.94 ns (fast) and settle no later than 9.62 ns (slow)
   after the FCLK edge that loads their registers. Sample them on the second rising FCLK edge after that edge, or
   later. With that rule FREEZE is sampled high at most 8 FCLK edges after the edge that sampled the vector that
   crossed a limit (7 in zero-delay simulation, bench run workload).
@@ -233,13 +233,13 @@ RTL only, never on a netlist with delays.
      - 1818 and one lockup latch
      - pass
 
-The chain lengths and the shift simulation are from run F13. Drive SCAN_IN[g] and sample SCAN_OUT[g] around the
+The chain lengths and the shift simulation are from run F15. Drive SCAN_IN[g] and sample SCAN_OUT[g] around the
 shift of chain g with the fail bus and status output timing above. A full load of the longest chain takes 1818
-rotations, 72.7 us at 100 MHz. In shift the latest scan output settles 10.15 ns after its FCLK edge at the slow
-corner (IRQ, setup slack +1.552 ns, S13), so sample scan outputs on the second rising edge as well.
+rotations, 72.7 us at 100 MHz. In shift the latest scan output settles 10.20 ns after its FCLK edge at the slow
+corner (IRQ, setup slack +1.496 ns, S15), so sample scan outputs on the second rising edge as well.
 
 Hold SPI_MOSI and SPI_CS_N steady while you scan. In shift and capture SPI_MOSI is timed against FCLK like a fail
-bus input, with a hold slack of +0.157 ns at the slow corner (S13).
+bus input, with a hold slack of +0.161 ns at the slow corner (S15).
 
 Power and IR drop
 -----------------
@@ -257,26 +257,26 @@ typical corner, fed at the six VDD and six VSS pads.
      - At 1.25 times the load
      - Run
    * - Full records every cycle (bench run workload)
-     - 50.42 mW, SRAMs 22.61 mW
+     - 50.44 mW, SRAMs 22.61 mW
      - 3.57 mV (0.30%) / 2.84 mV (0.24%)
      - 0.37% / 0.30%
-     - F13
+     - F15
    * - Random-fill shift, every scan flip-flop toggling with probability 0.5 at each shift of its chain
-     - 28.27 mW, SRAMs 1.07 mW, pads 3.88 mW
-     - 1.87 mV (0.16%) / 1.59 mV (0.13%)
+     - 28.32 mW, SRAMs 1.07 mW, pads 3.88 mW
+     - 1.87 mV (0.16%) / 1.60 mV (0.13%)
      - 0.20% / 0.17%
-     - F13
+     - F15
 
 The workload is the heavier load. Its worst VDD drop lies in the logic south of the SRAM block, about 1 mm from
 the nearest VDD pad. The SRAM figures rest on the SRAM's typical-corner Liberty energies, and the SRAM's abstract
-gives no drop inside a bank, so treat them as estimates. Sign-off's own power check reports 33.63 mW for the
-workload, because its analysis counts about a quarter of the SRAM writes. The IR check corrects that (runs/ir.rst).
+gives no drop inside a bank, so treat them as estimates. Sign-off's own power check reports 33.65 mW for the
+workload (S15), because its analysis counts about a quarter of the SRAM writes. The IR check corrects that (runs/ir.rst).
 
 Sign-off status
 ---------------
 
-Sign-off S13 gave SIGNOFF FAIL with 27 checks passed. You can rely on the following (S13, and F13 for the
-project's own checks):
+Sign-off S15 gave SIGNOFF OPEN with 29 checks passed, so the design is not signed off. You can rely on the
+following (S15, and F15 for the project's own checks):
 
 .. list-table::
    :header-rows: 1
@@ -286,18 +286,20 @@ project's own checks):
    * - DRC, LVS, routing opens and shorts, antenna
      - Clean
    * - Setup in every mode and corner
-     - Met, worst +1.060 ns (shift and capture, slow)
+     - Met, worst +1.071 ns (func, slow)
    * - Hold in every mode and corner
-     - Met, worst +0.013 ns (capture, fast)
+     - Met, worst +0.032 ns (capture, fast)
    * - Slew, capacitance and fanout
      - No pin over at any corner
+   * - Clock pin slew, port register skew
+     - Met, slowest clock pin 108.7 ps at the typical corner against 150 ps
    * - Crossings, power, IR drop, equivalence, gate-level simulation, die area
      - Pass
-   * - FCLK skew, scan shift simulation of every chain, four-state simulation, TopMetal2 spacing, IR drop of both
-       loads
-     - Pass (own checks, F13)
+   * - FCLK insertion and skew, scan shift simulation of every chain, four-state simulation, TopMetal2 spacing, IR
+       drop of both loads
+     - Pass (own checks, F15): insertion 3.452 ns and skew 0.496 ns at most, at the slow corner
 
-These stay open, each with its figure:
+One item stays open:
 
 .. list-table::
    :header-rows: 1
@@ -305,22 +307,13 @@ These stay open, each with its figure:
    * - Item
      - Result
      - Why it stays open
-   * - Clock pin slew at the typical corner
-     - 2 flip-flops of channel 16 at 152.4 and 151.2 ps, against 150 ps (S13)
-     - Their leaf also drives a far-split buffer that the ECO placed 257 um away, and no ECO round repairs clock
-       slew.
-   * - FCLK insertion at the slow corner in shift and capture
-     - 3.527 ns against 3.5 ns, at the SPI target's falling-edge flip-flops (F13); func 3.444 ns
-     - The flip-flops behind the SCK multiplexer count from the FCLK pad's fall, which is 0.70 ns slower than its
-       rise at the slow corner, and the ECO found no delay cell left on their paths.
    * - Routing top layer
      - Sign-off counts the 70 signal ports above Metal5
      - Each port's pin is its bond pad on TopMetal2. The project's own check finds every signal wire on Metal1 to
        Metal5.
 
-For the pin card and the tester neither timing item changes a budget: the clock slew miss is 2.4 ps on two internal
-flip-flops, and the insertion miss concerns the SPI target's flip-flops in the test modes, whose port timing
-against FCLK is met (SPI_MOSI hold +0.157 ns, SPI_MISO setup +3.317 ns in shift at the slow corner, S13).
+It changes nothing for the pin card or the tester: no signal wire runs above Metal5, and the TopMetal2 shapes that
+sign-off counts are the bond pads, where the bond wires land.
 
 Hand-off views
 --------------
@@ -336,11 +329,11 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
    * - View
      - How it is made
      - Compared against
-     - Difference (run F13)
+     - Difference (run F15)
    * - botley.gds
      - Routed DEF streamed with the kit's cells, the kit's seal ring and the project's own fill
      - Top cell, outline and the instances of the database
-     - None. Outline 2971.080 um square as the die, all 203,747 instances placed, 24 seal ring shapes, 847,005
+     - None. Outline 2971.080 um square as the die, all 203,727 instances placed, 24 seal ring shapes, 845,709
        fill cells
    * - botley.lef
      - ``write_abstract_lef -bloat_occupied_layers``
@@ -352,16 +345,16 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
      - Static timing of the database on sign-off's parasitics of the same corner, one corner in each session, on
        FB_DATA[0], FB_ADDR[23], SPI_MOSI, SPI_MISO, FREEZE, IRQ and TRIGGERED (20 arcs at each corner)
      - Under 0.0001 ns at each corner. The clock-to-output at 10 pF falls from slow to typical to fast on every
-       output (SPI_MISO falling 6.990, 4.134 and 2.734 ns)
+       output (SPI_MISO falling 7.011, 4.147 and 2.743 ns)
    * - botley.v
      - ``write_verilog`` of the final database
      - Ports and instances of each master in the database
-     - None. 203,747 instances of 74 masters
+     - None. 203,727 instances of 74 masters
    * - botley_slow.spef, botley_typical.spef, botley_fast.spef
      - The flow's extraction, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
      - Routed nets of the database, and sign-off's extraction at the same corner
-     - None. 40,972 nets, the routed nets (the 70 port nets join pad and bond pad by abutment and have no wire),
-       866.3, 773.5 and 680.6 pF, the same as sign-off's at each corner
+     - None. 41,001 nets, the routed nets (the 70 port nets join pad and bond pad by abutment and have no wire),
+       869.0, 775.9 and 682.8 pF, the same as sign-off's at each corner
    * - botley_func.sdc, botley_shift.sdc, botley_capture.sdc
      - ``write_sdc`` after reading each mode's constraints, one mode in each session
      - Read into the database alone, and its clocks and worst slack against the mode's own constraints
@@ -370,7 +363,7 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
 The check fails on a timing difference over 0.01 ns. The model is written by the same timer from an extraction that
 sign-off repeats with the same rules, so only the Liberty's rounding and the reading of its output tables at 10 pF
 should remain, and 0.01 ns is a fifth of the 0.05 ns hold uncertainty. A model written from another database or
-corner misses by far more, as the kept bad case with the slow delays in the fast Liberty does (up to 5.47 ns).
+corner misses by far more, as the kept bad case with the slow delays in the fast Liberty does (up to 5.40 ns on F15).
 
 Note the following when you use the views:
 
@@ -384,4 +377,4 @@ Note the following when you use the views:
   corner, 1 at the typical corner and 0.88 at the fast corner), as sign-off's parasitics are.
 * The netlist holds every cell of the die, fill cells, bond pads, pad fillers and antenna diodes included, which
   have no logic model. Leave them out before you simulate it.
-* The Liberty's cell area (6,272,782.5 um2) is not the die area (8,827,316 um2).
+* The Liberty's cell area (6,272,762 um2) is not the die area (8,827,316 um2).

@@ -176,7 +176,8 @@ record, since no single make run built that database. Its verdict is SIGNOFF FAI
   figures. The csv is written with ``--record`` from a run of record, and S14 is not one.
 - routing, open on its 'tool:' top_layer row alone.
 
-Slack passed 57 of 57 items, equal to the ECO check to the picosecond: setup +1.071 / +1.091 / +1.131 ns (func /
+Slack passed 57 of 57 items, within 1 ps of the ECO check but for capture setup (sign-off +1.148 ns, ECO check
++1.131 ns, which is the RST_N recovery path; this line first gave the ECO check's figure, corrected in runs/pass8.rst): setup +1.071 / +1.091 / +1.148 ns (func /
 shift / capture) and hold +0.051 ns at the slow corner, hold +0.032 ns at worst at the fast corner (capture). Clocks
 passed 33 of 33, with the slowest clock pin at 108.7 ps at the typical corner.
 LVS passed 24 of 24 in 2609 s. DRC passed 3 of 3 in 4135 s. The mutants check's survivors are the default draw's 3, 8, 9 and 107, as

@@ -361,10 +361,28 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - pass7.rst
    * - S14 sign-off of T7's database, GDS made by hand, at commit e18ce5b (trial, not a run of record)
      - GDS and sign-off
-     - sign-off: +1.071 / +1.091 / +1.131
+     - sign-off: +1.071 / +1.091 / +1.148
      - 0
      - +0.051 slow, +0.050 / +0.053 / +0.032 fast (func / shift / capture)
      - 0
      - DRC (4135 s) and LVS clean; clock pin slew 108.7 ps at typical; SIGNOFF FAIL on record only, routing open ('tool:')
      - 886,130 (sign-off)
      - pass7.rst
+   * - F15 run of record: clean make signoff NUM_CORES=7 at commit ec4f50a (checkout at 541201c from the route on)
+     - GDS, sign-off and own checks, 4 h 7 min
+     - ECO check: +1.071 / +1.091 / +1.131
+     - 0
+     - +0.051 slow, +0.050 / +0.053 / +0.032 fast (func / shift / capture)
+     - 0
+     - 0 router markers; final database equal to T7's to the byte; every own check passes
+     - 886,131 (sign-off S15)
+     - pass8.rst
+   * - S15 sign-off of F15, in the same make run
+     - Sign-off
+     - sign-off: +1.071 / +1.091 / +1.148
+     - 0
+     - +0.051 slow, +0.050 / +0.053 / +0.032 fast (func / shift / capture)
+     - 0
+     - DRC (3654 s) and LVS clean; clock pin slew 108.7 ps at typical; record 20 of 20; SIGNOFF OPEN, routing open on its 'tool:' row alone
+     - 886,131 (sign-off)
+     - pass8.rst

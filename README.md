@@ -8,78 +8,71 @@ once capture stops. The chip has 90 pads and full scan in four stagger groups sh
 
 ![Final die](runs/pictures/final.png)
 
-The picture is the final database of run F13 (`make picture-final`, fill cells and wires not drawn): the SRAM block
+The picture is the final database of run F15 (`make picture-final`, fill cells and wires not drawn): the SRAM block
 in the northeast with its two pin channels framed, the logic in the L to its west and south coloured by unit, the
 clock tree buffers in black, and the pad ring.
 
 ## Status
 
-The design is **not signed off**. The last complete run is F13, whose sign-off S13 gave SIGNOFF FAIL with 27
-checks passed, DRC (3,893 s), LVS, antenna, electrical, slack, placement, power, IR drop, gate-level simulation,
-mutants, equivalence and the die-area goal among them. `make signoff NUM_CORES=7` built it in one build folder that
-began empty: synthesis through the route at commit `926b8ac`, the ECO at `ea970ea`, GDS, `signoff run` and the own
-checks at `06836a0` (runs/pass6.rst). S13 failed clocks on two clock pins at the typical corner (152.4 and 151.2 ps
-against 150 ps), and the own clock tree check missed FCLK insertion in shift and capture (3.527 ns against 3.5 ns).
+The design is **not signed off**: the run of record leaves one item open, sign-off's routing top_layer, on its
+'tool:' row. Everything else passes.
 
-Both misses were traced and mended in the ECO (runs/pass7.rst). A far clock branch buffer now stands beside its
-driver, so that its long wire no longer loads the leaf, and SCK flip-flops still late in the test modes hang on the
-SCK tree's first net. Run F14, a clean `make signoff` at commit `56c94e6`, met both: sign-off's clocks check passed
-every slew item (109.4 ps at most at typical) and `make check-clock-tree` passed every mode and corner (insertion
-3.455 ns, skew 0.499 ns at most). Its ECO check then stopped it, because the sixth round's repairs, timed on
-placement estimates, left func and shift setup at -0.613 ns after their route. The ECO now ends with a closing
-round that repairs only on the extracted view. Trial T7 ran that round on F14's final database and met every mode
-and corner in the ECO check (setup +1.071 ns, hold +0.032 ns at worst). Sign-off S14 of T7's database, with the GDS
-built by hand at commit `e18ce5b`, gave SIGNOFF FAIL with 28 checks passed, DRC (4,135 s) and LVS among them: only
-record failed (runs/signoff.csv then held F13's figures; it now holds S14's, runs/pass7.rst) and routing stayed
-open on its 'tool:' row. Every own check passed on that database. S14 is a trial, not a run of record, because no
-single make run built its database. A clean `make signoff` of the current flow has not been run: on this machine F14
-took 75 min to the route and 128 min for the ECO, and sign-off took 74 min more.
+The run of record is F15 (runs/pass8.rst): `make signoff NUM_CORES=7` in a fresh clone at commit `ec4f50a`, with
+a build folder that began empty. Every stage was built from the flow files of `ec4f50a`; during the route the clone
+moved to `541201c`, which changes only this file, runs/pass7.rst and runs/signoff.csv, none of which a stage reads.
+Its sign-off S15 gave **SIGNOFF OPEN**: 29 checks passed, DRC (3,654 s), LVS, antenna, electrical, slack, clocks,
+placement, power, IR drop, gate-level simulation, mutants, equivalence, record and the goals among them, and
+routing stayed open on its top_layer item alone, which signoff/pending lists with a reason that starts with 'tool:'.
+Every own check of `make own-checks` then passed in the same make run. The run took 3 h 42 min to sign-off's end
+(route 41 min, ECO 102 min, sign-off 61 min) and 26 min for the own checks, 4 h 7 min in all.
 
-The figures below come from F13 and S13 (flow of commit `ea970ea`, RTL of commit `322de05`) unless a row names
-another run.
+F15 repeated run F14 and trial T7 to the byte (runs/pass8.rst), so the trials of pass seven, which mended the
+clock pin slew and test-mode insertion misses of S13 and the ECO's own setup miss of F14, now stand in a run of
+record.
+
+The figures below come from F15 and S15 (flow and RTL of commit `ec4f50a`) unless a row names another run.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | One vector per FCLK cycle at any fail density | 100% of valid vectors recorded (2995 of 2995) | bench run workload |
 | FREEZE at most 8 cycles after the crossing vector | 7 (limit 5, full 7), zero-delay RTL | bench run workload |
-| Setup at the slow corner with OCV, every mode | met: func +1.078 ns, shift and capture +1.060 ns; typical and fast met in every mode; recovery met | S13 |
-| Hold at the slow and fast corners, every mode | met: +0.054 ns at the slow corner in every mode; +0.050 ns (func, shift) and +0.013 ns (capture) at the fast corner | S13 |
-| Fail bus inputs change no earlier than 1.0 ns and settle within 4.5 ns of FCLK at the pad | setup +4.004 ns (FB_ADDR[1]), hold +0.054 ns (FB_ADDR[22]), slow corner, func | S13 |
-| SPI_MOSI settles within 32 ns, SPI_MISO is needed within 30 ns, of the falling SCK edge | SPI_MOSI setup +5.597 ns, SPI_MISO +2.033 ns, slow corner | S13 |
-| FREEZE and IRQ at the pad within 12 ns of FCLK | settled 9.44 ns after the edge at the slow corner (TRIGGERED, slack +2.260 ns; FREEZE and IRQ less); in shift the latest scan output IRQ settles at 10.15 ns | S13 |
-| Outputs into a 10 pF board load | every output timed into 10 pF; the output pads are listed as macro pins held to their tables, and electrical passes | S13 |
-| 90 pads: 70 signal, 6 core VDD, 6 core VSS, 8 I/O supply, core supply on every edge | 70 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS; core VDD and VSS on every edge (doc/pins.rst) | F13 |
-| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 3.455 / 2.198 / 1.473 ns in every mode (slow / typical / fast); SCK in func 2.329 / 1.477 / 0.974 ns. FCLK skew 0.400 / 0.308 / 0.284 ns in func and 0.499 / 0.334 / 0.284 ns in shift and capture. F13 missed insertion in the test modes at 3.527 ns | F14 (`make check-clock-tree`) |
-| Static IR drop at most 2% at 1.25 times each load | workload, the heavier load at 50.42 mW: 0.372% VDD and 0.296% VSS at 1.25 times (3.57 and 2.84 mV at the load); shift load at 28.27 mW: 0.195% and 0.166%; own check with the SRAM power corrected (runs/ir.rst). Sign-off's ir check passes | F13 |
-| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F13 |
-| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F13 |
-| Hold buffers under 8% of cell area | 0.95% (517 delay cells, 8,312 um2 of 874,339 um2) | F13 |
-| Starting utilization 52% on a square die | 52.53%, die 2971.08 um square, core 2268.00 um | F13 |
-| About 31,000 instances | 28,054 without ABC buffers after synthesis (speed script), FIRST_FAIL_ENTRIES = 2 | F13 |
-| Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker; no net over the antenna ratio, no pin over its slew or capacitance limit; every signal wire on Metal1 to Metal5 (own check) | S13, F13 |
-| Shift simulation of every chain | all four chains (1818, 1801, 1802 and 1818 flip-flops) pass on the netlist written from the final database (flush, random, rest, capture, 0 errors over 36,397 FCLK cycles), without delays | F13 |
-| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F13 |
+| Setup at the slow corner with OCV, every mode | met: func +1.071 ns, shift +1.091 ns, capture +1.148 ns; typical and fast met in every mode; recovery and removal met | S15 |
+| Hold at the slow and fast corners, every mode | met: +0.051 ns at the slow corner in every mode; +0.050 ns (func), +0.053 ns (shift) and +0.032 ns (capture) at the fast corner | S15 |
+| Fail bus inputs change no earlier than 1.0 ns and settle within 4.5 ns of FCLK at the pad | setup +4.075 ns (FB_DATA[24]), hold +0.051 ns (FB_DATA[2]), slow corner, func | S15 (scripts/port_slacks.py) |
+| SPI_MOSI settles within 32 ns, SPI_MISO is needed within 30 ns, of the falling SCK edge | SPI_MOSI setup +5.598 ns, SPI_MISO +2.011 ns, slow corner | S15 (scripts/port_slacks.py) |
+| FREEZE and IRQ at the pad within 12 ns of FCLK | settled 9.62 ns after the edge at the slow corner (TRIGGERED, slack +2.085 ns; FREEZE and IRQ less); in shift the latest scan output IRQ settles at 10.20 ns | S15 (scripts/port_slacks.py) |
+| Outputs into a 10 pF board load | every output timed into 10 pF; the output pads are listed as macro pins held to their tables, and electrical passes | S15 |
+| 90 pads: 70 signal, 6 core VDD, 6 core VSS, 8 I/O supply, core supply on every edge | 70 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS; core VDD and VSS on every edge (doc/pins.rst) | F15 |
+| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 3.452 / 2.196 / 1.469 ns in every mode (slow / typical / fast); SCK in func 2.329 / 1.477 / 0.974 ns. FCLK skew 0.397 / 0.305 / 0.279 ns in func and 0.496 / 0.332 / 0.279 ns in shift and capture. Clock pin slew at most 108.7 ps at the typical corner (sign-off clocks, 0 of 7265 pins over 150 ps) | F15 (`make check-clock-tree`), S15 |
+| Static IR drop at most 2% at 1.25 times each load | workload, the heavier load at 50.44 mW: 0.372% VDD and 0.296% VSS at 1.25 times (3.57 and 2.84 mV at the load); shift load at 28.32 mW: 0.195% and 0.167%; own check with the SRAM power corrected (runs/ir.rst). Sign-off's ir check passes | F15, S15 |
+| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F15 |
+| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F15 |
+| Hold buffers under 8% of cell area | 0.95% (517 delay cells, 8,310 um2 of 875,267 um2) | F15 |
+| Starting utilization 52% on a square die | 52.53%, die 2971.08 um square, core 2268.00 um | F15 |
+| About 31,000 instances | 28,054 without ABC buffers after synthesis (speed script), FIRST_FAIL_ENTRIES = 2 | F15 |
+| Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker; no net over the antenna ratio, no pin over its slew or capacitance limit; every signal wire on Metal1 to Metal5 (own check) | S15, F15 |
+| Shift simulation of every chain | all four chains (1818, 1801, 1802 and 1818 flip-flops) pass on the netlist written from the final database (flush, random, rest, capture, 0 errors over 36,397 FCLK cycles), without delays | F15 |
+| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F15 |
 
 Closed: specification and review table, reference model, RTL, self-checking testbench (ten runs, coverage and
 mutants in CI, the POST_LIMIT proof), constraints for the three modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze
 (outline below), the flow from synthesis to GDS with seal ring and density fill and a timing ECO on sign-off's view,
-run as one `make signoff`, setup, hold and recovery in every mode and corner, slew and capacitance, antenna, the
-limit loop, FCLK skew and insertion at every corner and clock pin slew (F14), the mutant survivors of seed 2
-(99 caught by reads with FCLK stopped, 92 proved to change no output), DRC and LVS, scan shift simulation of every chain on the final netlist,
-four-state simulation, TopMetal2 spacing, IR drop for both loads, hold buffer area, group balance, the pin list
-(doc/pins.rst), the hand-off views (`make handoff` and `make check-handoff` on F13: 15 of 15 checks, the Liberty's
-port timing within 0.0001 ns of static timing on sign-off's parasitics at each corner, the SPEF of each corner
-equal to sign-off's in nets and capacitance), the integration notes (doc/integration.rst), CI.
+run as one `make signoff` (F15), setup, hold, recovery and removal in every mode and corner, slew and capacitance,
+antenna, the limit loop, FCLK skew and insertion at every corner and clock pin slew (F15, S15), the mutant survivors
+of seed 2 (99 caught by reads with FCLK stopped, 92 proved to change no output), DRC and LVS, scan shift simulation
+of every chain on the final netlist, four-state simulation, TopMetal2 spacing, IR drop for both loads, hold buffer
+area, group balance, the pin list (doc/pins.rst), the record of sign-off's figures (runs/signoff.csv; S15's record
+check passed 20 of 20), the hand-off views (`make handoff` and `make check-handoff` on F15: 15 of 15 checks, the
+Liberty's port timing within 0.0001 ns of static timing on sign-off's parasitics at each corner, the SPEF of each
+corner equal to sign-off's in nets and capacitance), the integration notes (doc/integration.rst), CI.
 
 Open:
 
-- No complete run of the current flow. F14 stopped at its ECO check (setup -0.613 ns in func and shift at the slow
-  corner), and the closing round that mends it has run only as trial T7 on F14's database, signed off as trial S14
-  (runs/pass7.rst). The next run of record is `make signoff NUM_CORES=7` at commit `ae12439` or later, followed by
-  `signoff run --record` for runs/signoff.csv.
-- sign-off's top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2. It stays a 'tool:'
-  row in signoff/pending, tried again with signoff 1.6d on F13's database with the same result, and signoff's
-  layout guide says that ports count. `make check-signal-layers` stands in and passes.
+- sign-off's routing top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2, as nets
+  above Metal5. It stays a 'tool:' row in signoff/pending. It was tried again with signoff 1.6d on T7's database
+  after the sign-off guide's latest correction and in S15, with the same result, and signoff's layout guide says
+  that ports count. `make check-signal-layers` stands in and passes on F15 (every signal wire on Metal1 to Metal5).
+  This is the only item between S15 and SIGNOFF PASS.
 
 Weaknesses found and not mended: survivor 92 of mutant seed 2 has no killing test, because no pin shows it, and
 `make check-read-data` proves that it changes no output (runs/bench.rst); the power analysis counts about a quarter
@@ -91,8 +84,9 @@ on it, so clock slew is judged by sign-off alone.
 
 Release 1.0 is commit `a7763b1`, with run F13 and sign-off S13 at commit `06836a0` (flow of `ea970ea`): SIGNOFF
 FAIL, 27 checks passed, clocks (clock pin slew, 2 pins) and record failed, routing top_layer open ('tool:'). It is
-not signed off. The open items above stand, each with its figure and cause, and every hand-off view of
-doc/integration.rst comes from F13. CI passed on it (`.ci/run` with an empty HOME, 12 steps, 15 min 55 s).
+not signed off. Its hand-off views and doc/integration.rst came from F13. CI passed on it (`.ci/run` with an empty
+HOME, 12 steps, 15 min 55 s). The run of record has since moved to F15 and S15 (Status above), which close the two
+clock misses of release 1.0; no release has been cut from it.
 
 ## RTL freeze
 
@@ -108,7 +102,7 @@ coverage, mutants, equivalence and gate-level simulation pass on the new RTL (S1
 | SRAM area (eight 1024x64) | 2,111,569 um2 |
 | Core | 2268.00 x 2268.00 um at (350.40, 351.54), 5.144 mm2, 52.53% utilization |
 | Die | 2971.08 x 2971.08 um, 8.827 mm2 |
-| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 885,122 um2 (run S13) |
+| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 886,131 um2 (run S15) |
 
 ## Documents
 

@@ -159,3 +159,8 @@ pin list came out unchanged, and runs/pictures/final.png is F15's final database
 runs/paths_s15.rst holds S15's worst setup path at the slow corner and worst hold path at each corner, per mode
 (``scripts/path_excerpts.py build/signoff/botley/timing S15``). Its capture setup excerpt is the RST_N path above,
 since the setup report of each mode also lists the paths under set_max_delay.
+
+runs/signoff.csv was then written again from F15's own build, with ``signoff run signoff/botley.toml --only
+bench,exceptions,constrained,sdc,slack,power,size,routing,placement --record`` in the same clone at ``05f2d86``
+(8 checks passed, routing open on its 'tool:' row): the file came out byte for byte as committed, since F15's
+database is T7's.

@@ -140,7 +140,8 @@ min = 100
 figure = "bench_freeze_latency_cycles"
 max = 8
 
-# outline at RTL freeze: 2971.08 um square die, 52% starting utilization
+# square die with 52% starting utilization of the scan netlist that placement starts from
+# (695,494 um2 of cells and 2,111,569 um2 of SRAM need a core of about 2328 um and a die of about 3032 um)
 [[goal]]
 figure = "die_area_um2"
-max = 8827400
+max = 9200000

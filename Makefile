@@ -40,7 +40,7 @@ SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: ci picture synth units floorplan scan pdn gplace place timing check-floorplan test-check-floorplan ci-place test-ci-checks clean FORCE \
 	cts route eco gds signoff timing-final handoff own-checks check-clock-tree check-hold-buffers test-clock-tree test-hold-buffers \
-	check-scan-enable check-four-state check-scan-shift test-scan-shift check-tm2-spacing check-ir-drop test-ir-drop test-fill \
+	check-scan-enable check-reset-skew test-reset-skew check-four-state check-scan-shift test-scan-shift check-tm2-spacing check-ir-drop test-ir-drop test-fill \
 	check-signal-layers test-signal-layers picture-route pins check-handoff test-handoff check-post-limit test-post-limit \
 	check-read-data test-read-data
 FORCE:
@@ -416,12 +416,19 @@ test-fill:
 
 # The project's own checks, run after sign-off on the final database. Each runs in full and
 # the list fails if any of them failed.
-OWN_CHECKS := check-floorplan check-clock-tree check-hold-buffers check-signal-layers check-scan-enable check-four-state \
+OWN_CHECKS := check-floorplan check-clock-tree check-hold-buffers check-signal-layers check-scan-enable check-reset-skew check-four-state \
 	check-scan-shift check-tm2-spacing check-ir-drop
 FINAL := $(FLOW_DIR)/final.odb
 
 check-scan-enable:
 	scripts/scan_enable_check.sh
+
+# the testbench's reset and record cases with the SRAM enables taken before the address and data, and its
+# self-test on asynchronous resets
+check-reset-skew:
+	scripts/reset_skew_check.sh
+test-reset-skew:
+	scripts/reset_skew_check.sh --selftest
 
 # proof that no word is written at POST_LIMIT, and its self-test on a reserve of four words
 check-post-limit:

@@ -20,6 +20,14 @@ set_disable_timing -from A1 -to X [get_cells -hierarchical */u_sck_mux/u_cell]
 
 source [file join [file dirname [info script]] botley_ports.sdc]
 
+# reset
+# RST_N is asynchronous in func mode. It reaches the two-flip-flop reset synchronizer and the SCK-domain
+# registers that it clears directly, so it is bounded to one FCLK period without a hold check. Its input
+# delay only gives it a clock, because the bound replaces the path's requirement.
+set_input_delay -clock FCLK 0.0 [get_ports RST_N]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports RST_N]
+set_false_path -hold -from [get_ports RST_N]
+
 # SPI pins
 # The host launches MOSI and SPI_CS_N on the falling SCK edge and samples MISO on the
 # rising edge (mode 0).

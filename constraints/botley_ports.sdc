@@ -18,15 +18,6 @@ set_input_delay -clock FCLK -min 1.0 [get_ports FB_*]
 set_output_delay -clock FCLK -max -2.0 [get_ports {FREEZE IRQ ARMED TRIGGERED}]
 set_output_delay -clock FCLK -min 0.0 [get_ports {FREEZE IRQ ARMED TRIGGERED}]
 
-# reset
-# RST_N is asserted asynchronously and released through a synchronizer, and in the test
-# modes it clears every register directly, so it is bounded to one FCLK period without a
-# hold check. Its input delay only gives it a clock, because the bound replaces the
-# path's requirement.
-set_input_delay -clock FCLK 0.0 [get_ports RST_N]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports RST_N]
-set_false_path -hold -from [get_ports RST_N]
-
 # margins
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -93,18 +93,20 @@ Resets
      - Notes
    * - RST_N low
      - 4 FCLK cycles (40 ns), with FCLK running
-     - Asserted asynchronously and released through a synchronizer. Start the first SPI transaction at least 3 FCLK
-       cycles after RST_N rises. You can present vectors from the first FCLK edge after the release, but none is
+     - Asserted and released through a two-flip-flop synchronizer on FCLK, so the FCLK domain enters reset on the
+       second or third FCLK edge after RST_N falls. Start the first SPI transaction at least 3 FCLK cycles after
+       RST_N rises. You can present vectors from the first FCLK edge after the release, but none is
        accepted until a capture is armed.
    * - SPI_CS_N high
      - 80 ns (one SCK period)
      - Clears the SPI bit counter, the shift registers and the transaction state. Back-to-back transactions need
        no longer gap.
 
-In the test modes RST_N clears every register directly. The constraints time it like a fail bus input launched at
-the FCLK edge (input delay 0 ns), reaching every register within one FCLK period, so change RST_N right after an
-FCLK edge there (recovery slack +1.131 ns at the slow corner in shift and capture, S15). SPI_CS_N does not clear
-the SPI target in the test modes, so begin each test-mode transaction with RST_N.
+In the test modes RST_N clears every register directly. Release it 1.0 to 4.5 ns after a rising FCLK edge, with the
+fail bus timing. The shift and capture constraints time that window: the release reaches the FCLK root registers
+before the next edge and after the removal time of that edge, and every other register within four FCLK periods,
+because every group rests on the first four edges after the release. SPI_CS_N does not clear the SPI target in the
+test modes, so begin each test-mode transaction with RST_N.
 
 Port timing
 -----------
@@ -199,9 +201,9 @@ A change of SCAN_EN is taken only at the end of a rotation of four FCLK cycles. 
 rotation (40 ns) before the next rotation starts with chain 0. While SCAN_EN is low the scan outputs show their
 functional outputs, so do not sample them as scan outputs during that rest.
 
-No mode's constraints time the SCAN_EN and TEST_MODE inputs themselves, because each mode holds them constant.
-SCAN_EN is sampled by an FCLK register at the end of a rotation, so change it with the fail bus timing. TEST_MODE
-switches the clock gates and the reset path without a register. The bench has changed it with SCAN_EN low on the
+SCAN_EN is taken by two FCLK root registers at the end of a rotation, so change it with the fail bus timing (1.0 to
+4.5 ns after a rising FCLK edge). The shift and capture constraints time it so, and func mode holds it low. No mode
+times TEST_MODE, because each mode holds it constant. TEST_MODE switches the clock gates and the reset path without a register. The bench has changed it with SCAN_EN low on the
 RTL only, never on a netlist with delays.
 
 .. list-table::

@@ -170,8 +170,10 @@ arrive with the rest of group 3.
 Resets
 ------
 
-RST_N resets the FCLK domain and the SPI handshake. It is asserted asynchronously and released through a two-stage
-synchronizer on the FCLK root; in the SCK domain it clears the request toggle and the acknowledge synchronizer
+RST_N resets the FCLK domain and the SPI handshake. It is asserted and released through a two-stage synchronizer on
+the FCLK root whose flip-flops have no reset, so the FCLK domain enters and leaves reset at an FCLK edge. The SRAM
+address and data registers have no reset and the SRAM enables are cleared synchronously, so an SRAM input changes only
+right after an FCLK edge, also when RST_N falls during a write. In the SCK domain it clears the request toggle and the acknowledge synchronizer
 directly, so that the handshake comes out of reset idle on both sides and no register powers up unknown into it. Its minimum length is 4 FCLK cycles: two to pass any request toggle through the SPI synchronizer, one for
 the FCLK side to acknowledge it, and one of margin. While the FCLK side is in reset, its previous-value register and
 acknowledge toggle follow the synchronized request, so a request is never replayed after the release.

@@ -27,6 +27,17 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Count each group flip-flop at its scan twin's area, because placement starts from the scan netlist.
+dict for {group flops} [group_flops] {
+  foreach entry $flops {
+    set master [[lindex $entry 0] getMaster]
+    if {![dict exists $scan_twin [$master getName]]} continue
+    set twin [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]
+    set cell_area [expr {$cell_area + [um [$twin getWidth]] * [um [$twin getHeight]] - [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+puts [format "floorplan: %.0f um2 of cells with scan flip-flops, %.0f um2 of SRAM" $cell_area $macro_area]
+
 # A side of whole sites and whole rows keeps the core square.
 set row_height 3.78
 set side_step 30.24

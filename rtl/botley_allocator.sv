@@ -147,24 +147,34 @@ module botley_allocator
   assign read_go = mem_request && !read_busy && !write_go;
   assign address_load = write_go || read_go;
 
-  always_ff @(posedge clk or negedge rst_n)
+  // Register the bank address and enables
+  // The address and data registers have no reset and the enables are cleared at a clock edge, so a reset
+  // never changes an SRAM input between edges.
+  always_ff @(posedge clk)
+    if (address_load)
+      sram_row <= write_go ? target[WORD_ADDR_WIDTH-1:2] : mem_word[WORD_ADDR_WIDTH-1:2];
+
+  always_ff @(posedge clk)
     if (!rst_n) begin
-      sram_row <= '0;
       write_pair <= '0;
       read_enable <= '0;
+    end else begin
+      write_pair <= '0;
+      read_enable <= '0;
+      if (write_go)
+        write_pair[target[1:0]] <= 1'b1;
+      else if (read_go)
+        read_enable[mem_bank] <= 1'b1;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
       read_wait <= '0;
       read_bank <= '0;
       read_upper <= 1'b0;
     end else begin
-      write_pair <= '0;
-      read_enable <= '0;
       read_wait <= {read_wait[0], read_enable != '0};
-      if (write_go) begin
-        sram_row <= target[WORD_ADDR_WIDTH-1:2];
-        write_pair[target[1:0]] <= 1'b1;
-      end else if (read_go) begin
-        sram_row <= mem_word[WORD_ADDR_WIDTH-1:2];
-        read_enable[mem_bank] <= 1'b1;
+      if (!write_go && read_go) begin
         read_bank <= mem_bank;
         read_upper <= mem_lane[0];
       end
@@ -177,11 +187,8 @@ module botley_allocator
     end
 
   // Copy the word for the banks
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      sram_data <= '0;
-    else
-      sram_data <= pack_word;
+  always_ff @(posedge clk)
+    sram_data <= pack_word;
 
   // Connect the banks
   // Bank 2p holds bits 63:0 and bank 2p + 1 bits 127:64 of the words of pair p.

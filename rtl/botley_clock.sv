@@ -11,6 +11,7 @@ module botley_clock (
   output logic       test_mode
 );
 
+  logic [1:0] reset_stage;
   logic       rst_n_sync;
   logic [3:0] phase;
   logic       rotation_end;
@@ -22,16 +23,14 @@ module botley_clock (
 
   assign test_mode = test_mode_pin;
 
-  // Synchronize reset release
-  botley_sync #(
-    .WIDTH(1),
-    .RESET_VALUE(1'b0)
-  ) u_reset_sync (
-    .clk(fclk),
-    .rst_n(rst_n_pin),
-    .d(1'b1),
-    .q(rst_n_sync)
-  );
+  // Synchronize reset assertion and release
+  // Neither flip-flop has a reset of its own, so the FCLK domain enters reset at an FCLK edge as well as
+  // leaving it there, and an SRAM input never changes between edges when RST_N falls.
+  always_ff @(posedge fclk) begin
+    reset_stage <= {reset_stage[0], rst_n_pin};
+  end
+
+  assign rst_n_sync = reset_stage[1];
 
   // Bypass the synchronizer in test modes
   assign rst_n = test_mode_pin ? rst_n_pin : rst_n_sync;

@@ -5,8 +5,8 @@ source $root/scripts/check_common.tcl
 source $root/scripts/pad_ring.tcl
 
 set database $::env(DATABASE)
-set floorplan_database [expr {[info exists ::env(FLOORPLAN_DATABASE)] ? $::env(FLOORPLAN_DATABASE) : "$::env(FLOW_DIR_ABS)/floorplan.odb"}]
-foreach file [list $database $floorplan_database] {
+set scan_database [expr {[info exists ::env(SCAN_DATABASE)] ? $::env(SCAN_DATABASE) : "$::env(FLOW_DIR_ABS)/scan.odb"}]
+foreach file [list $database $scan_database] {
   if {![file exists $file]} {
     puts "FAIL input: $file does not exist"
     exit 1
@@ -22,10 +22,10 @@ set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$c
 set die [[block] getDieArea]
 
 run_check utilization {
-  set floorplan [odb::dbDatabase_create]
-  odb::read_db $floorplan $floorplan_database
+  set scan [odb::dbDatabase_create]
+  odb::read_db $scan $scan_database
   set area 0.0
-  foreach inst [[[$floorplan getChip] getBlock] getInsts] {
+  foreach inst [[[$scan getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isCore]} {
       set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -34,7 +34,7 @@ run_check utilization {
   lassign $core_box x0 y0 x1 y1
   set value [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]
   report utilization [expr {abs($value - $utilization) <= $utilization_tolerance}] \
-    [format "%.2f%% at the floorplan, planned %.0f%% +- %.0f" [expr {100 * $value}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+    [format "%.2f%% on the scan netlist that placement starts from, planned %.0f%% +- %.0f" [expr {100 * $value}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
   set square [expr {[$die dx] == [$die dy] && abs(($x1 - $x0) - ($y1 - $y0)) < 0.01}]
   report square $square [format "die %.2f x %.2f um, core %.2f x %.2f um" [um [$die dx]] [um [$die dy]] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }

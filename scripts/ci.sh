@@ -36,6 +36,8 @@ step "signoff function" signoff_step build/ci/function.log run signoff/botley.to
   --only lock,design,bench,coverage,mutants --out build/signoff-ci-function
 step "scan-enable rest" scripts/scan_enable_check.sh
 step "scan-enable rest self-test" scripts/scan_enable_check.sh --selftest
+step "reset skew" scripts/reset_skew_check.sh
+step "reset skew self-test" scripts/reset_skew_check.sh --selftest
 step "four-state simulation" scripts/four_state_sim.sh
 step "four-state simulation self-test" scripts/four_state_sim.sh --selftest
 step "post-limit proof" scripts/formal_proof.sh post_limit

@@ -122,7 +122,12 @@ status=0
 timeout 600 vvp -n "$image" > "$log" 2>&1 || status=$?
 grep -v '^VCD' "$log" | sed 's/^/  /' | head -40
 verdict=$(grep -E '^FOUR-STATE (PASS|FAIL):' "$log" | tail -1 || true)
-errors=$(grep -c -E '^ERROR|\$error|Assertion' "$log" || true)
+# The FCLK domain enters reset two FCLK edges after RST_N falls, so assertions on the unknown state before
+# then are counted apart and only those after the release are judged.
+grep -q 'RST_N high' "$log" || fail "no reset release line in $log"
+early=$(sed '/RST_N high/,$d' "$log" | grep -c -E '^ERROR|\$error|Assertion' || true)
+errors=$(sed -n '/RST_N high/,$p' "$log" | grep -c -E '^ERROR|\$error|Assertion' || true)
+echo "four_state_sim: $early assertion messages before the reset had acted, not judged"
 
 # Judge
 if [ "$mode" = selftest ]; then

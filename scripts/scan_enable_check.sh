@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# Scan-enable rest check
+# Scan-enable and reset rest check
 # The shift and capture constraints give the scan-enable register four FCLK periods, because botley_clock
-# changes it only inside a rotation in which every group rests. This unit test asserts that no group pulses
-# within 40 ns of a change and that no change falls inside a pulse.
+# changes it only inside a rotation in which every group rests, and give RST_N four FCLK periods to the group
+# registers, because every group rests on the first four edges after a release. This unit test asserts that no
+# group pulses within 40 ns of a change, that no change falls inside a pulse, and that no group pulses in reset
+# or on the first four edges after RST_N rises.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -24,15 +26,18 @@ run() {
 }
 
 if [ "${1:-}" = "--selftest" ]; then
-  echo "self-test: the check must fail with the rest removed"
-  mkdir -p "$work/broken/rtl"
-  cp "$root/rtl/botley_clock.sv" "$work/broken/rtl/"
-  (cd "$work/broken" && tail -n +2 "$root/tests/cases/scan_enable/no_rest.patch" | patch -s -p1)
-  if run "$work/broken/rtl" 1; then
-    echo "FAIL self-test: the broken clock unit passed"
-    exit 1
-  fi
-  echo "PASS self-test: the broken clock unit failed as it must"
+  for patch in no_rest no_reset_rest; do
+    echo "self-test: the check must fail with $(head -1 "$root/tests/cases/scan_enable/$patch.patch" | sed 's/^deliberate test bug: //')"
+    rm -rf "$work/broken"
+    mkdir -p "$work/broken/rtl"
+    cp "$root/rtl/botley_clock.sv" "$work/broken/rtl/"
+    (cd "$work/broken" && tail -n +2 "$root/tests/cases/scan_enable/$patch.patch" | patch -s -p1)
+    if run "$work/broken/rtl" 1 > "$work/selftest.log"; then
+      echo "FAIL self-test: the broken clock unit of $patch passed"
+      exit 1
+    fi
+    echo "PASS self-test: the broken clock unit of $patch failed as it must ($(grep -c "^FAIL" "$work/selftest.log") errors)"
+  done
   exit 0
 fi
 

@@ -31,12 +31,12 @@ workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 sources.VDD = [
-  ["TopMetal2", 636.1, 300.75], ["TopMetal2", 2429.1, 300.75], ["TopMetal2", 300.75, 1445.94],
-  ["TopMetal2", 546.1, 2670.25], ["TopMetal2", 2339.1, 2670.25], ["TopMetal2", 2670.25, 2072.94],
+  ["TopMetal2", 644.1, 300.75], ["TopMetal2", 2484.1, 300.75], ["TopMetal2", 300.75, 1468.14],
+  ["TopMetal2", 552.1, 2730.25], ["TopMetal2", 2392.1, 2730.25], ["TopMetal2", 2730.25, 2110.74],
 ]
 sources.VSS = [
-  ["TopMetal1", 1528.44, 310.0], ["TopMetal1", 310.0, 538.6], ["TopMetal1", 310.0, 2337.54],
-  ["TopMetal1", 1528.44, 2661.0], ["TopMetal1", 2661.0, 1521.54], ["TopMetal1", 2661.0, 2602.14],
+  ["TopMetal1", 1558.44, 310.0], ["TopMetal1", 310.0, 546.54], ["TopMetal1", 310.0, 2390.94],
+  ["TopMetal1", 1558.44, 2721.0], ["TopMetal1", 2721.0, 1559.34], ["TopMetal1", 2721.0, 2663.34],
 ]
 
 # The tester's pin electronics load every output with 10 pF, above the output pads' Liberty
@@ -87,20 +87,20 @@ to = ["u_core.u_spi.request"]
 modes = ["func"]
 reason = "request toggle cleared by RST_N; its load at the end of a word against the release is acknowledged without being performed either way"
 
-# reset: asserted asynchronously, released through the synchronizer on the FCLK root
+# reset: asserted and released through the two-flip-flop synchronizer on the FCLK root
 [[crossing]]
 scheme = "reset"
 from = ["RST_N"]
 modes = ["func"]
-reason = "RST_N is released through u_reset_sync"
+reason = "RST_N reaches the FCLK domain only through u_clock.reset_stage, which has no reset of its own"
 
 # In the test modes every asynchronous reset comes straight from RST_N, which the tester
-# holds inactive while it shifts and captures.
+# releases with the fail bus timing.
 [[crossing]]
 scheme = "other"
 from = ["RST_N"]
 modes = ["shift", "capture"]
-reason = "test modes bypass the reset synchronizer; the tester changes RST_N only with the clocks stopped"
+reason = "test modes bypass the reset synchronizer; the tester releases RST_N 1.0 to 4.5 ns after a rising FCLK edge, and the shift and capture constraints time that window: recovery and removal against FCLK at the root registers, and four FCLK periods to the group registers, whose clocks rest on the first four edges after the release"
 
 [[mode]]
 name = "func"
@@ -114,10 +114,23 @@ sdc = ["constraints/botley_shift.sdc"]
 name = "capture"
 sdc = ["constraints/botley_capture.sdc"]
 
-# reset and test pins, driven by the tester like the fail bus
+# reset and test pins: RST_N is asynchronous in func mode, and the tester drives RST_N and
+# SCAN_EN like the fail bus in the test modes
 [[timing.port]]
 name = "RST_N"
-modes = ["func", "shift", "capture"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "RST_N"
+modes = ["shift", "capture"]
+input_ns = [1.0, 4.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "SCAN_EN"
+modes = ["shift", "capture"]
+input_ns = [1.0, 4.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

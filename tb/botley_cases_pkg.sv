@@ -1121,6 +1121,19 @@ package botley_cases_pkg;
                                           spi_rdata[k]);
       stream_capture("resets: a capture after RST_N", CTRL_TRIG_EN, 32, 4096, 0, 200, DENSITY_FEW, 50, 150);
 
+      // Every vector gives a full record, so a word is being written when RST_N falls 2 ns after an edge. Only
+      // the rows of the last few words may change, and the ring words written long before must stay.
+      begin_case("resets: RST_N while a word is written at every edge");
+      configure(8, 4096, 0);
+      capture_arm("cut by RST_N during writes", CTRL_TRIG_EN);
+      for (int i = 0; i < 300; i++) begin
+        push(1, i == 150, fails_of(DENSITY_WIDE), i == 250 ? tag + 1 : 0);
+      end
+      wait_tag(tag + 1);
+      reset_pulse(4);
+      wait_bus_drained();
+      capture_check(0);
+
       begin_case("resets: SPI_CS_N in mid-traffic");
       configure(8, 24, 0);
       capture_arm("SPI_CS_N cut during capture", CTRL_TRIG_EN);

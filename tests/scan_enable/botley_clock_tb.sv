@@ -17,6 +17,9 @@ module botley_clock_tb;
   int         changes = 0;
   int         pulses = 0;
   int         seed = 1;
+  realtime    first_edge = -1000.0;
+  bit         waiting_edge = 1'b0;
+  int         releases = 0;
 
   botley_clock dut (
     .fclk(fclk),
@@ -30,6 +33,16 @@ module botley_clock_tb;
   );
 
   always #5 fclk = ~fclk;
+
+  // Note the first FCLK edge after each release of RST_N
+  always @(posedge rst_n_pin) waiting_edge = 1'b1;
+  always @(posedge fclk) begin
+    if (waiting_edge && rst_n_pin) begin
+      first_edge = $realtime;
+      waiting_edge = 1'b0;
+      releases++;
+    end
+  end
 
   // Record each scan-enable change
   always @(scan_shift) begin
@@ -48,6 +61,12 @@ module botley_clock_tb;
       if ($realtime - last_change < 40.0) begin
         $display("FAIL group %0d pulsed at %0t ns, %0t ns after the scan enable changed", g, $realtime,
                  $realtime - last_change);
+        errors++;
+      end
+      // Every group rests on the first four edges after RST_N rises, so the release has four periods.
+      if (releases > 0 && (!rst_n_pin || waiting_edge || $realtime - first_edge < 40.0)) begin
+        $display("FAIL group %0d pulsed at %0t ns, in reset or %0t ns after the first edge after the release", g,
+                 $realtime, $realtime - first_edge);
         errors++;
       end
       if ($realtime - last_pulse[g] < 40.0) begin
@@ -77,10 +96,20 @@ module botley_clock_tb;
       #($urandom % 9 + 1);
       scan_en_pin = ~scan_en_pin;
       seed = seed + 1;
+
+      // Pulse RST_N now and then, releasing it with the fail bus timing
+      if ($urandom(seed) % 16 == 0) begin
+        @(posedge fclk);
+        #($urandom % 4 + 1);
+        rst_n_pin = 1'b0;
+        repeat ($urandom % 3 + 4) @(posedge fclk);
+        #(1.0 + ($urandom % 35) / 10.0);
+        rst_n_pin = 1'b1;
+      end
     end
     repeat (20) @(posedge fclk);
-    $display("%0d scan-enable changes, %0d group pulses", changes, pulses);
-    if (changes < 50 || pulses < 200) begin
+    $display("%0d scan-enable changes, %0d group pulses, %0d releases of RST_N", changes, pulses, releases);
+    if (changes < 50 || pulses < 200 || releases < 10) begin
       $display("FAIL too few changes or pulses to judge");
       errors++;
     end

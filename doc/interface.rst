@@ -35,8 +35,8 @@ Pins
      - Trigger. It is read only together with FB_VALID.
    * - RST_N
      - in
-     - Reset of the FCLK domain and of the SPI handshake, active low. It is asserted asynchronously and released
-       through a synchronizer.
+     - Reset of the FCLK domain and of the SPI handshake, active low. It may fall and rise at any time, and reaches the FCLK
+       domain through a synchronizer.
    * - SCK
      - in
      - SPI clock, up to 12.5 MHz, asynchronous to FCLK.
@@ -48,7 +48,7 @@ Pins
      - SPI data in, sampled on the rising SCK edge, MSB first.
    * - SPI_MISO
      - out
-     - SPI data out, launched on the falling SCK edge, MSB first. It is 0 while SPI_CS_N is high.
+     - SPI data out, launched on the falling SCK edge, MSB first. In func mode it is 0 while SPI_CS_N is high.
    * - FREEZE
      - out
      - Capture is frozen. SCAN_OUT[0] in shift mode.
@@ -70,7 +70,7 @@ The Botley pin list gives the pad number, pad cell and bond pad position of ever
 FREEZE, IRQ, ARMED and TRIGGERED come from registers clocked by FCLK and reach the pad within 12 ns of the FCLK
 edge at the pad. Sample them on the second rising FCLK edge after the edge that loads them, or later. The ARMED
 and TRIGGERED registers load one edge after the state they show changes, except that ARMED falls at the edge where
-the FREEZE output register loads.
+the FREEZE output register loads. FREEZE falls one edge after arming.
 
 Resets
 ------
@@ -97,13 +97,21 @@ There are two resets and each acts on its own clock domain alone.
      - The SPI holding registers and the request toggle, so that a word completed before SPI_CS_N rises is still
        performed. Every FCLK-domain register.
 
-While RST_N is low the FCLK side acknowledges every request it receives without performing it, so the handshake
-comes out of reset idle and no request is replayed at the release. The outcome of an SPI word against RST_N is:
+RST_N reaches the FCLK domain through a two-flip-flop synchronizer for both edges, so the FCLK domain enters reset on
+the second or third FCLK edge after RST_N falls and leaves it on the second or third edge after RST_N rises. A capture
+goes on until the FCLK domain enters reset. Every record word whose write has been registered by then is written
+whole into its row, and no other row changes, so the rows of the last words before a reset hold either their old
+words or the new ones and every other row keeps its word.
+
+While the FCLK domain is in reset it acknowledges every request it receives without performing it, so the handshake
+comes out of reset idle and no request is replayed at the release. A read word completes when its request is raised, at the rising SCK edge of bit 23 for word 0 and of bit
+32 + 32k for word k + 1. The outcome of an SPI word against RST_N is:
 
 * A word that completes while RST_N is low, or less than 2 FCLK cycles after RST_N rises, is dropped. A dropped
   read returns zero.
 * A word that completes 3 or more FCLK cycles after RST_N rises is performed, provided that its transaction's
-  status byte reported READY. A transaction whose status byte reported not READY raises no request at all.
+  status byte reported READY. A transaction whose status byte reported not READY raises no request at all, and its
+  read words are 0.
 * A word that completes between 2 and 3 FCLK cycles after RST_N rises is either dropped or performed, because RST_N
   and SCK are asynchronous to FCLK.
 * A word is never partly performed.
@@ -126,7 +134,8 @@ starts when SPI_CS_N falls and ends when it rises.
      - MOSI
      - MISO
    * - 0 to 7
-     - Opcode: 0x02 write, 0x03 read. Any other opcode makes the rest of the transaction a no-op.
+     - Opcode: 0x02 write, 0x03 read. Any other opcode makes the rest of the transaction a no-op,
+       and MISO is 0 after the status byte.
      - Status byte (below)
    * - 8 to 23
      - Word address, 16 bits
@@ -178,8 +187,8 @@ Status byte, MSB first:
      - IRQ
      - The IRQ pin.
 
-Bits 5 to 0 pass through an SCK-domain synchronizer, so they show the state a few hundred nanoseconds before they
-are shifted out. If READY is 0, retry the transaction.
+Bits 5 to 0 show the state at the first rising SCK edge of the transaction, taken through an SCK-domain
+synchronizer. If READY is 0, retry the transaction.
 
 A completed word is copied into a holding register and flips a request toggle. The FCLK side synchronizes the
 toggle, performs the access, holds the read data stable and flips an acknowledge toggle. Each request is acted on
@@ -313,6 +322,8 @@ Configuration rules:
   PRE_DEPTH + RESERVE + 1 if it is below that, and lowered to 4096 if it is above. Both registers then read the
   values in force.
 * LIMIT[c] = 0, or a masked channel, never freezes capture.
+* A capture keeps the PRE_DEPTH and POST_LIMIT it was armed with until the next arming. A later write changes only
+  the register.
 
 Capture
 -------
@@ -349,8 +360,8 @@ States
      - 1
      - Every accepted vector's record has been written. The memory can be read.
 
-Writing CTRL.ARM sets ARM_PENDING. A pending arm takes effect at the first FCLK edge at which the state is Idle or
-Stopped. If the state is Capturing when ARM is written, the write also stops the capture (cause STOP), so the new
+Writing CTRL.ARM sets ARM_PENDING. A pending arm takes effect one FCLK edge after the first edge at which it is
+pending, the state is Idle or Stopped and the FCLK side is not performing an SPI access. If the state is Capturing when ARM is written, the write also stops the capture (cause STOP), so the new
 capture starts once the old one is drained. Writing STOP while Capturing freezes the capture with cause STOP and is
 ignored in any other state. Arming clears the counts, the first-fail entries, the cycle counter, the pointers,
 RING_POS, TRIG_PTR, the packer, TRIGGERED, FROZEN, the causes and the error bits, and applies the PRE_DEPTH and
@@ -361,7 +372,9 @@ Vectors and acceptance
 
 A vector sampled at FCLK edge t is committed at edge t + 2. It is accepted if FB_VALID was 1, the state was
 Capturing at that edge and the commit is not blocked by a freeze (below). Each accepted vector is counted and
-recorded, and no other vector is. The cycle counter clears at arming and counts every FCLK cycle while Capturing.
+recorded, and no other vector is. The vector committed at the arming edge is not accepted. The cycle counter clears
+at arming and counts every FCLK cycle while Capturing. It also counts the edge at which FROZEN rises, so after a
+freeze it reads one more than the stamp that a vector committed at that edge would carry.
 The cycle stamp of a vector is the counter's value at its commit edge, so the stamps of two vectors differ by the
 number of FCLK cycles between them, and the first vector that can be accepted after arming has stamp 0. CYCLE_LO and
 CYCLE_HI read the counter, which stops when capture freezes.
@@ -404,7 +417,9 @@ Capture freezes for one of three causes:
 
 Here t is the edge that sampled the crossing vector. FROZEN rises at the first commit edge that is blocked (t + 3
 for a limit freeze, t + 7 for a full freeze). With the 12 ns output timing, FREEZE is sampled high at most 8 edges
-after t. The cause bits record every cause present at the edge where FROZEN rises. A cause that arises later
+after t. The cause bits record every cause present at the edge where FROZEN rises. When a stop or limit freeze
+raises FROZEN at the edge t + 6 at which a full decision is registered, the FREEZE output register loads at that edge,
+CAUSE_FULL stays 0 and the stop or limit rule gives the last accepted vector (the vector sampled at t + 4 is blocked). A cause that arises later
 in the same capture is not recorded. Once FROZEN is 1, FB_TRIG, limits and new requests to stop have no effect until
 the next arming.
 
@@ -515,7 +530,8 @@ ERR_MEM_READ. To decode a capture:
 1. Read STATUS, TRIG_PTR and RING_POS.
 2. The pre-trigger records are the ring words from RING_POS.POS to RING_POS.POS - 1 (mod PRE_DEPTH) if WRAPPED is
    1, or words 0 to POS - 1 if it is 0. Words of the ring outside these belong to an earlier capture.
-3. The post-trigger words run from PRE_DEPTH to WRITE_PTR - 1.
+3. The post-trigger words run from the PRE_DEPTH in force at arming (half of TRIG_PTR, rounded down, when a trigger
+   was accepted) to WRITE_PTR - 1.
 4. Find the record boundaries from the tags. A full tail or an empty half at the start of the oldest word is skipped.
 5. A compact record takes stamp bits 39:16 from the record before it, or, where that is not in memory, from the
    previous-record field of the next full record after it. A ring shorter than 64 words that was never followed by
@@ -526,7 +542,7 @@ Interrupts
 ----------
 
 IRQ_STATUS.FREEZE sets when FROZEN rises, TRIGGER one edge after the trigger vector's commit edge (with the
-TRIGGERED output register), DRAINED when DRAINED rises after a freeze, and ERROR when an error bit sets. The IRQ pin is high while any bit is set in both IRQ_STATUS and
+TRIGGERED output register), DRAINED when DRAINED rises after a freeze, and ERROR at every refused memory read or blocked write, even when its error bit is already 1. The IRQ pin is high while any bit is set in both IRQ_STATUS and
 IRQ_ENABLE, through one register. A status bit that sets at the edge where a 1 is written to clear it stays set.
 Arming does not clear IRQ_STATUS.
 
@@ -554,9 +570,10 @@ outputs of chain 3's pulse and not half a pulse later.
 RST_N in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In both test modes RST_N reaches every flip-flop that has a reset directly, without the synchronizer. Release it right
-after a rising FCLK edge, as the fail bus changes, because its release must reach every flip-flop before the next
-edge.
+In both test modes RST_N reaches every flip-flop that has a reset directly, without the synchronizer. Release it 1.0 to
+4.5 ns after a rising FCLK edge, with the fail bus timing. The release then reaches the FCLK root registers (the
+rotation and the scan enable) before the next edge, and every other flip-flop within four FCLK periods, because every
+group rests on the first four edges after the release.
 
 While RST_N is low:
 

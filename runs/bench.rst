@@ -379,10 +379,12 @@ Four-state simulation
 ---------------------
 
 ``scripts/four_state_sim.sh`` simulates the RTL in Icarus from unknown inputs with the kit's own cell models and
-checks FREEZE, IRQ, ARMED, TRIGGERED and SPI_MISO on 1859 FCLK edges after reset and after an SPI write and read. It
-passes on the RTL, and its self-test catches an IRQ register without reset. On the synthesized netlist it fails: the
-SPI request toggle has no reset (SPI_CS_N must not clear it, review finding R6), so it powers up unknown, and the FCLK
-side's synchronizer carries the unknown into the handshake and the capture state, with ARMED unknown 10 edges after
-RST_N rises. In silicon the toggle is 0 or 1 and the reset hold-off acknowledges either value. The planned fix is a
-reset of the toggle from RST_N through a synchronizer of its own on SCK, which changes the reset window of an SPI word
-and so the interface, and has not been made.
+checks FREEZE, IRQ, ARMED, TRIGGERED and SPI_MISO on 1859 FCLK edges after reset and after an SPI write and read. Its
+self-test catches an IRQ register without reset. It first failed on the synthesized netlist, because the SPI request
+toggle had no reset (SPI_CS_N must not clear it, review finding R6) and powered up unknown, so that ARMED was unknown
+10 edges after RST_N rose. Commit ``e73f18d`` resets the toggle from RST_N in ``botley_spi``, and the simulation then
+passed on the synthesized netlist and on the final netlist (runs/pass2.rst). It passes on the RTL and on the final
+netlist of run F15 (``make check-four-state``, 1859 FCLK edges each). Since the reset synchronizer also takes the
+assertion of RST_N, the FCLK domain enters reset two FCLK edges after RST_N falls, and the RTL's assertions report
+the unknown state of those edges (20 messages on the RTL). The script counts them apart and judges only the
+messages after the release.

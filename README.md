@@ -41,7 +41,7 @@ The figures below come from F15 and S15 (flow and RTL of commit `ec4f50a`) unles
 | Setup at the slow corner with OCV, every mode | met: func +1.071 ns, shift +1.091 ns, capture +1.148 ns; typical and fast met in every mode; recovery and removal met | S15 |
 | Hold at the slow and fast corners, every mode | met: +0.051 ns at the slow corner in every mode; +0.050 ns (func), +0.053 ns (shift) and +0.032 ns (capture) at the fast corner | S15 |
 | Fail bus inputs change no earlier than 1.0 ns and settle within 4.5 ns of FCLK at the pad | setup +4.075 ns (FB_DATA[24]), hold +0.051 ns (FB_DATA[2]), slow corner, func | S15 (scripts/port_slacks.py) |
-| SPI_MOSI settles within 32 ns, SPI_MISO is needed within 30 ns, of the falling SCK edge | SPI_MOSI setup +5.598 ns, SPI_MISO +2.011 ns, slow corner | S15 (scripts/port_slacks.py) |
+| SPI_MOSI settles within 32 ns of the falling SCK edge, SPI_MISO within 10 ns of it (30 ns before the rising edge) | SPI_MOSI setup +5.598 ns, SPI_MISO +2.011 ns, slow corner | S15 (scripts/port_slacks.py) |
 | FREEZE and IRQ at the pad within 12 ns of FCLK | settled 9.62 ns after the edge at the slow corner (TRIGGERED, slack +2.085 ns; FREEZE and IRQ less); in shift the latest scan output IRQ settles at 10.20 ns | S15 (scripts/port_slacks.py) |
 | Outputs into a 10 pF board load | every output timed into 10 pF; the output pads are listed as macro pins held to their tables, and electrical passes | S15 |
 | 90 pads: 70 signal, 6 core VDD, 6 core VSS, 8 I/O supply, core supply on every edge | 70 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS; core VDD and VSS on every edge (doc/pins.rst) | F15 |

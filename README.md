@@ -14,8 +14,16 @@ clock tree buffers in black, and the pad ring.
 
 ## Status
 
-The design is **not signed off**: the run of record leaves one item open, sign-off's routing top_layer, on its
-'tool:' row. Everything else passes.
+The design is **not signed off**. Commit `4b94077` changed the RTL (the reset synchronizer and the SRAM input
+registers), the shift and capture constraints (SCAN_EN and the test-mode RST_N window) and the floorplan (the core
+is sized from the scan netlist, so the die grows from 2971.08 to 3031.56 um). No layout of that design has finished
+yet: the figures below and the run of record F15 describe the previous design (RTL and flow of `ec4f50a`), and a
+new run of record has to replace them. On the new RTL, signoff's lock, design, bench, coverage and mutants pass,
+and so do the reset skew check (`make check-reset-skew`), the scan-enable and reset rest check and the four-state
+simulation on the RTL.
+
+On the previous design the run of record left one item open, sign-off's routing top_layer, on its 'tool:' row.
+Everything else passed.
 
 The run of record is F15 (runs/pass8.rst): `make signoff NUM_CORES=7` in a fresh clone at commit `ec4f50a`, with
 a build folder that began empty. Every stage was built from the flow files of `ec4f50a`; during the route the clone
@@ -134,6 +142,7 @@ flow is copied into the repository.
 | `make units` | Synthesized cells per unit |
 | `make check-post-limit` | Formal proof (SymbiYosys) that no record word is written at or beyond POST_LIMIT in functional mode; `make test-post-limit` is its self-test |
 | `make check-read-data` | Formal proof (SymbiYosys) that in functional mode the SPI target loads only read data left by the access of its own request; `make test-read-data` is its self-test |
+| `make check-reset-skew` | The testbench's reset and record cases with an SRAM model that takes the enables 8 ns before the address and data, as if RST_N reached the enable registers last; `make test-reset-skew` runs it on asynchronous resets, which must fail |
 | `make check-floorplan` | Floorplan, pad ring, pin list, macro, keep-out, port register and scan chain check |
 | `make picture` | The layout picture in runs/pictures |
 | `make picture-final` | The final die without fill in runs/pictures/final.png, the cells coloured by unit |
@@ -145,7 +154,7 @@ flow is copied into the repository.
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |
 | `make check-handoff` | Each hand-off view against the final database: Liberty port timing on sign-off's parasitics, one corner per session, LEF pins and size, SPEF nets, netlist and GDS instances, each SDC read back (CHECK_DATABASE, HANDOFF_VIEWS and SIGNOFF_PARASITICS choose other inputs) |
 | `make test-handoff` | The hand-off check on its kept bad views in tests/cases/handoff, each of which must fail at the check it names |
-| `make own-checks` | The project's own checks on the final database (clock tree, hold buffers, signal layers, scan shift, four-state, TopMetal2 spacing, IR drop of both loads, floorplan) |
+| `make own-checks` | The project's own checks on the final database (clock tree, hold buffers, signal layers, scan shift, four-state, TopMetal2 spacing, IR drop of both loads, floorplan) and on the RTL (scan-enable and reset rest, reset skew) |
 | `make signoff` | Every stage from a clean checkout, `signoff run signoff/botley.toml`, then the project's own checks |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache) before a long run. Stages are

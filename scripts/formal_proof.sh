@@ -19,7 +19,7 @@ case "$proof" in
     claim="no write is blocked at POST_LIMIT in functional mode"
     ;;
   read_data)
-    files="read_data.sby read_data.sv kit_cells.sv free_constant.v"
+    files="read_data.sby read_data.sv kit_cells.sv free_constant.v reset_length.v"
     bad_patch=tests/cases/read_data/early_acknowledge.patch
     assertion='assert (source != SOURCE_WRITE'
     expected="read data loaded before the memory read of its request is back"

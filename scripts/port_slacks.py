@@ -7,7 +7,8 @@ port group and check, the worst slack with its port, corner and the register at 
 tables of doc/integration.rst.
 
 Usage: port_slacks.py SIGNOFF_DIR [MODE]   (SIGNOFF_DIR is build/signoff/botley; MODE is func, shift or capture)
-Exits 1 when no corner is found, a slack line does not parse, or a group has no slack (SPI_CS_N only in func).
+Exits 1 when no corner is found, a slack line does not parse, or a group has no slack (SPI_CS_N only in func,
+SCAN_EN only in shift and capture).
 """
 import glob
 import re
@@ -20,6 +21,7 @@ GROUPS = {
     "SPI_MISO": r"SPI_MISO",
     "STATUS": r"FREEZE|IRQ|ARMED|TRIGGERED",
     "RST_N": r"RST_N",
+    "SCAN_EN": r"SCAN_EN",
 }
 
 
@@ -51,8 +53,9 @@ def main():
                         key = (group, check, side)
                         if key not in worst or slack < worst[key][0]:
                             worst[key] = (slack, port, corner, other)
-    # in the test modes SPI_CS_N clears nothing (the SPI target is reset from RST_N), so it has no timed path there
-    required = [g for g in GROUPS if mode == "func" or g != "SPI_CS_N"]
+    # in the test modes SPI_CS_N clears nothing (the SPI target is reset from RST_N), so it has no timed path there,
+    # and func mode holds SCAN_EN low
+    required = [g for g in GROUPS if (g != "SPI_CS_N" or mode == "func") and (g != "SCAN_EN" or mode != "func")]
     missing = [g for g in required if not any(k[0] == g for k in worst)]
     if missing:
         sys.exit(f"port_slacks: no slack for {', '.join(missing)} in mode {mode}")

@@ -20,7 +20,8 @@ module botley_post_limit_formal (
   logic        irq;
   logic        armed;
   logic        triggered;
-  logic        started = 1'b0;
+  logic [1:0]  start_count = 2'd0;
+  logic        reset_done = 1'b0;
   logic        commit;
   logic        stage;
   logic        encode;
@@ -63,9 +64,14 @@ module botley_post_limit_formal (
   );
 
   // Start in reset
-  always_ff @(posedge fclk) started <= 1'b1;
+  // RST_N reaches the FCLK domain through two flip-flops without a reset, so it is held low for the first three
+  // edges and the properties are judged once the domain's reset has acted.
+  always_ff @(posedge fclk) begin
+    if (start_count != 2'd3) start_count <= start_count + 2'd1;
+    if (!u_core.rst_n) reset_done <= 1'b1;
+  end
 
-  always_comb if (!started) assume (!rst_n_pin);
+  always_comb if (start_count != 2'd3) assume (!rst_n_pin);
 
   // Pick up the pipeline
   assign commit = u_core.u_channels.commit_valid;
@@ -94,15 +100,15 @@ module botley_post_limit_formal (
 
   // No write at POST_LIMIT
   always_comb begin
-    assert (!u_core.u_allocator.blocked);
-    assert (!u_core.u_regs.error_overrun);
+    if (reset_done) assert (!u_core.u_allocator.blocked);
+    if (reset_done) assert (!u_core.u_regs.error_overrun);
   end
 
   // Strengthen the induction
   // The proof needs these invariants of the capture state and the pipeline. The bounded run that looks for a
   // counterexample leaves them out, so that it stops at the blocked write itself.
 `ifdef INDUCTION
-  always_comb begin
+  always_comb if (reset_done) begin
     assert (ring_depth + MARGIN <= post_end && post_end <= 14'(WORDS));
     assert (!arm_delayed || (capturing && empty && !trig_valid && pre_depth + MARGIN <= post_limit
                              && post_limit <= 14'(WORDS)));

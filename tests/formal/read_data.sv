@@ -55,6 +55,8 @@ module botley_read_data_formal
   logic [31:0]       read_data;
   logic [5:0]        spi_status;
   logic              started = 1'b0;
+  logic              release_allowed;
+  logic              reset_done;
   logic [1:0]        access_state;
   logic              perform_done;
   logic              read_done;
@@ -159,6 +161,18 @@ module botley_read_data_formal
 
   always_comb if (!started) assume (!rst_n_pin && spi_cs_n);
 
+  // Hold RST_N low for four FCLK edges, and judge the loads once the FCLK domain's reset has acted
+  // This is the interface's minimum length, which lets the FCLK domain take the reset through its synchronizer.
+  botley_reset_length u_reset_length (
+    .fclk(fclk),
+    .rst_n_pin(rst_n_pin),
+    .rst_n(rst_n),
+    .release_allowed(release_allowed),
+    .reset_done(reset_done)
+  );
+
+  always_comb if (!release_allowed) assume (!rst_n_pin);
+
   // Completed accesses of the FCLK side
   // An access ends at the FCLK edge where the register block flips the acknowledge.
   assign access_state = u_regs.access_state;
@@ -197,15 +211,18 @@ module botley_read_data_formal
 
   // The SCK side loads only what its own request left
   // With no request since RST_N the toggle is still clear, and the read data is the reset value. One assertion
-  // keeps pdr on one property.
+  // keeps pdr on one property. Loads are not judged between RST_N falling and the FCLK domain entering reset (at
+  // most three FCLK edges), because RST_N has already cleared the request toggle there.
   always_comb begin
-    if (load) begin
+    if (reset_done && load && (rst_n_pin || !rst_n)) begin
       assert (source != SOURCE_WRITE && (source == SOURCE_RESET ? !request : source_toggle == request));
     end
   end
 
-  // Reach a load of read data fetched by a read in each mode, and a performed write in functional mode
+  // Reach a load of read data fetched by a read in each mode, a performed write in functional mode, and a
+  // release of RST_N after the FCLK domain's reset
   always_comb begin
+    cover (reset_done && rst_n);
     cover (!test_mode && load && source == SOURCE_READ);
     cover (!test_mode && write_done);
     cover (test_mode && load && source == SOURCE_READ);

@@ -38,7 +38,8 @@ F15 repeated run F14 and trial T7 to the byte (runs/pass8.rst), so the trials of
 clock pin slew and test-mode insertion misses of S13 and the ECO's own setup miss of F14, now stand in a run of
 record.
 
-CI (`.ci/run` with an empty HOME, 12 steps) passed at commit `bba6bcf`, which holds these records, in 14 min 13 s.
+CI (`.ci/run` with an empty HOME, now 14 steps with the reset skew check and its self-test) passed at commit
+`bdbbf42` in 26 min 39 s, while a layout run used 7 of the 15 cores; at `bba6bcf` it took 14 min 13 s alone.
 
 The figures below come from F15 and S15 (flow and RTL of commit `ec4f50a`) unless a row names another run.
 

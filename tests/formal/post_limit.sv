@@ -121,6 +121,7 @@ module botley_post_limit_formal (
     assert (!frozen || drain_count == 2'd0 || !stage);
     assert (!frozen || drain_count < 2'd2 || !encode);
     assert (!full_flag || trig_valid);
+    assert (trig_valid || post_ptr == 14'd0);
     assert (!u_core.u_allocator.overrun);
     assert (!trig_valid || full_flag || !capturing || post_ptr + MARGIN <= post_end);
     assert (!trig_valid || !(full_flag || !capturing) || post_ptr + 14'(pending) <= post_end);

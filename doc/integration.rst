@@ -1,12 +1,12 @@
 Botley integration notes
 ========================
 
-Botley is a 32-channel fail capture memory in IHP SG13G2, delivered as a die of its own, 2971.08 um square, with
+Botley is a 32-channel fail capture memory in IHP SG13G2, delivered as a die of its own, 3031.56 um square, with
 90 pads, a seal ring and fill. It takes one fail vector per FCLK cycle at 100 MHz from the tester's fail bus, and you
 configure it and read its results over SPI. What the pins and registers do is specified in Botley interface.
 
-The figures come from run F15, the run of record, and from its sign-off S15, as each table or sentence names them.
-The worst slack of each port group is read from S15's timing reports by scripts/port_slacks.py.
+The figures come from run F16, the run of record, and from its sign-off S16, as each table or sentence names them.
+The worst slack of each port group is read from S16's timing reports by scripts/port_slacks.py.
 
 Pads and supplies
 -----------------
@@ -70,7 +70,7 @@ and every edge carries core supply pads, so you can feed VDD and VSS from all fo
      - 3.3 V
      - 3.0 V (slow), 3.6 V (fast)
 
-The 65 inputs use sg13g2_IOPadIn and the 5 outputs sg13g2_IOPadOut16mA (run F15).
+The 65 inputs use sg13g2_IOPadIn and the 5 outputs sg13g2_IOPadOut16mA (run F16).
 
 Clocks
 ------
@@ -113,7 +113,7 @@ Port timing
 
 The constraints time each port against its clock at the pad with 5% derate, 0.3 ns setup uncertainty and 0.05 ns
 hold uncertainty. The table gives the budget of each port group and its worst sign-off slack over the three
-corners in func mode (S15).
+corners in func mode (S16).
 
 .. list-table::
    :header-rows: 1
@@ -126,38 +126,52 @@ corners in func mode (S15).
    * - FB_DATA, FB_ADDR, FB_VALID, FB_TRIG
      - Rising FCLK
      - Changes no earlier than 1.0 ns and settles no later than 4.5 ns after the edge
-     - +4.075 ns (FB_DATA[24], slow)
-     - +0.051 ns (FB_DATA[2], slow)
+     - +3.923 ns (FB_DATA[26], slow)
+     - +0.082 ns (FB_DATA[3], slow)
    * - SPI_MOSI
      - Falling SCK, sampled on the rising edge
      - Changes no earlier than the falling edge and settles no later than 32 ns after it
-     - +5.598 ns (slow)
-     - +40.030 ns (fast)
+     - +4.777 ns (slow)
+     - +40.452 ns (fast)
    * - SPI_CS_N
      - Falling SCK
      - As SPI_MOSI, into the asynchronous clears of the SPI target
-     - +3.511 ns recovery (slow)
-     - +0.522 ns removal (fast)
+     - +4.469 ns recovery (slow)
+     - +0.334 ns removal (fast)
    * - SPI_MISO
      - Falling SCK launches, rising edge samples
      - Settled no later than 10 ns after the falling edge (output delay 30 ns)
-     - +2.011 ns (slow)
-     - +42.512 ns (fast)
+     - +1.532 ns (slow)
+     - +42.689 ns (fast)
    * - FREEZE, IRQ, ARMED, TRIGGERED
      - Rising FCLK
      - Output within 12 ns of the edge
-     - +2.085 ns (TRIGGERED, slow)
-     - +2.886 ns (FREEZE, fast)
+     - +2.961 ns (FREEZE, slow)
+     - +2.793 ns (ARMED, fast)
 
-Taken back to the pads, those slacks mean the following, uncertainty and derate included (S15):
+In shift and capture the tester drives RST_N and SCAN_EN with the fail bus window as well (S16):
 
-* Hold each fail bus input stable from 1.42 ns before to 0.95 ns after the rising FCLK edge that samples it.
-* SPI_MOSI must be valid 2.40 ns before the rising SCK edge, and it may change from the falling edge on.
-* SPI_MISO changes between 2.56 ns (fast) and 7.69 ns (slow) after the falling SCK edge.
-* FREEZE, IRQ, ARMED and TRIGGERED change no earlier than 2.94 ns (fast) and settle no later than 9.62 ns (slow)
-  after the FCLK edge that loads their registers. Sample them on the second rising FCLK edge after that edge, or
-  later. With that rule FREEZE is sampled high at most 8 FCLK edges after the edge that sampled the vector that
-  crossed a limit (7 in zero-delay simulation, bench run workload).
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Paths
+     - Worst setup or recovery slack
+     - Worst hold or removal slack
+   * - RST_N
+     - Recovery and removal at the FCLK root registers; the reset synchronizer's input
+     - +1.944 ns recovery (phase[0], slow)
+     - +1.617 ns removal (phase[1], fast)
+   * - SCAN_EN
+     - shift_mode and quiet on the FCLK root
+     - +3.858 ns (quiet, slow)
+     - Met; every hold check in shift and capture is +0.058 ns or more
+
+Sample FREEZE, IRQ, ARMED and TRIGGERED on the second rising FCLK edge after the edge that loads their registers, or
+later. With that rule FREEZE is sampled high at most 8 FCLK edges after the edge that sampled the vector that
+crossed a limit (7 in zero-delay simulation, bench run workload). The input setup and hold windows and the output
+change times referred to the pads were worked out from S15's reports, on the previous layout, and have not been
+worked out again for S16.
 
 Board loads
 -----------
@@ -235,13 +249,13 @@ RTL only, never on a netlist with delays.
      - 1818 and one lockup latch
      - pass
 
-The chain lengths and the shift simulation are from run F15. Drive SCAN_IN[g] and sample SCAN_OUT[g] around the
+The chain lengths and the shift simulation are from run F16. Drive SCAN_IN[g] and sample SCAN_OUT[g] around the
 shift of chain g with the fail bus and status output timing above. A full load of the longest chain takes 1818
-rotations, 72.7 us at 100 MHz. In shift the latest scan output settles 10.20 ns after its FCLK edge at the slow
-corner (IRQ, setup slack +1.496 ns, S15), so sample scan outputs on the second rising edge as well.
+rotations, 72.7 us at 100 MHz. In shift the latest scan output is TRIGGERED, with a setup slack of +1.764 ns at the
+slow corner against the 12 ns output budget (S16), so sample scan outputs on the second rising edge as well.
 
 Hold SPI_MOSI and SPI_CS_N steady while you scan. In shift and capture SPI_MOSI is timed against FCLK like a fail
-bus input, with a hold slack of +0.161 ns at the slow corner (S15).
+bus input, with a hold slack of +0.403 ns at the slow corner (S16).
 
 Power and IR drop
 -----------------
@@ -259,49 +273,54 @@ typical corner, fed at the six VDD and six VSS pads.
      - At 1.25 times the load
      - Run
    * - Full records every cycle (bench run workload)
-     - 50.44 mW, SRAMs 22.61 mW
-     - 3.57 mV (0.30%) / 2.84 mV (0.24%)
-     - 0.37% / 0.30%
-     - F15
+     - 49.93 mW, SRAMs 22.61 mW
+     - 3.46 mV (0.29%) / 2.77 mV (0.23%)
+     - 0.36% / 0.29%
+     - F16
    * - Random-fill shift, every scan flip-flop toggling with probability 0.5 at each shift of its chain
-     - 28.32 mW, SRAMs 1.07 mW, pads 3.88 mW
-     - 1.87 mV (0.16%) / 1.60 mV (0.13%)
-     - 0.20% / 0.17%
-     - F15
+     - 28.14 mW, SRAMs 1.07 mW, pads 3.89 mW
+     - 1.81 mV (0.15%) / 1.55 mV (0.13%)
+     - 0.19% / 0.16%
+     - F16
 
-The workload is the heavier load. Its worst VDD drop lies in the logic south of the SRAM block, about 1 mm from
-the nearest VDD pad. The SRAM figures rest on the SRAM's typical-corner Liberty energies, and the SRAM's abstract
-gives no drop inside a bank, so treat them as estimates. Sign-off's own power check reports 33.65 mW for the
-workload (S15), because its analysis counts about a quarter of the SRAM writes. The IR check corrects that (runs/ir.rst).
+The workload is the heavier load. The SRAM figures rest on the SRAM's typical-corner Liberty energies, and the
+SRAM's abstract gives no drop inside a bank, so treat them as estimates. Sign-off's own power check reports
+33.15 mW for the workload (S16), because its analysis counts about a quarter of the SRAM writes. The IR check
+corrects that (runs/ir.rst).
 
 Sign-off status
 ---------------
 
-Sign-off S15 gave SIGNOFF OPEN with 29 checks passed, so the design is not signed off. You can rely on the
-following (S15, and F15 for the project's own checks):
+Sign-off S16 had not ended when these notes were written: DRC was still running, and its verdict is in the README.
+The design is not signed off. You can rely on the following (S16, and F16 for the project's own checks):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Result
-   * - DRC, LVS, routing opens and shorts, antenna
+   * - LVS, routing opens and shorts, antenna
      - Clean
+   * - DRC
+     - Not ended when this was written
    * - Setup in every mode and corner
-     - Met, worst +1.071 ns (func, slow)
+     - Met, worst +0.753 ns (shift and capture, slow)
    * - Hold in every mode and corner
-     - Met, worst +0.032 ns (capture, fast)
+     - Met, worst +0.058 ns (fast)
    * - Slew, capacitance and fanout
      - No pin over at any corner
    * - Clock pin slew, port register skew
-     - Met, slowest clock pin 108.7 ps at the typical corner against 150 ps
-   * - Crossings, power, IR drop, equivalence, gate-level simulation, die area
+     - Met (sign-off clocks, 33 of 33)
+   * - Crossings, power, IR drop, equivalence, gate-level simulation
      - Pass
-   * - FCLK insertion and skew, scan shift simulation of every chain, four-state simulation, TopMetal2 spacing, IR
-       drop of both loads
-     - Pass (own checks, F15): insertion 3.452 ns and skew 0.496 ns at most, at the slow corner
+   * - Scan shift simulation of every chain, four-state simulation, TopMetal2 spacing, IR drop of both loads, FCLK
+       insertion and skew in func mode
+     - Pass (own checks, F16): func insertion 3.247 ns and skew 0.398 ns at most, at the slow corner
+   * - FCLK insertion and skew in shift and capture
+     - Not met (own check, F16): insertion 3.811 ns at the SPI flip-flops and skew 0.962 ns at the slow corner,
+       against 3.5 ns and 0.6 ns
 
-One item stays open:
+Sign-off leaves one item open:
 
 .. list-table::
    :header-rows: 1
@@ -331,32 +350,32 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
    * - View
      - How it is made
      - Compared against
-     - Difference (run F15)
+     - Difference (run F16)
    * - botley.gds
      - Routed DEF streamed with the kit's cells, the kit's seal ring and the project's own fill
      - Top cell, outline and the instances of the database
-     - None. Outline 2971.080 um square as the die, all 203,727 instances placed, 24 seal ring shapes, 845,709
+     - None. Outline 3031.560 um square as the die, all 223,033 instances placed, 24 seal ring shapes, 906,381
        fill cells
    * - botley.lef
      - ``write_abstract_lef -bloat_occupied_layers``
      - Size, pin names, directions, uses and pin shapes of the database
-     - None. 74 pins with 218 shapes, and one obstruction over the die on Metal1 to TopMetal2
+     - None. 74 pins with 222 shapes, and obstructions on Metal1 to TopMetal2
    * - botley_slow.lib, botley_typical.lib, botley_fast.lib
      - ``write_timing_model`` with the func constraints and the flow's own extraction, one corner in each OpenROAD
        session
      - Static timing of the database on sign-off's parasitics of the same corner, one corner in each session, on
        FB_DATA[0], FB_ADDR[23], SPI_MOSI, SPI_MISO, FREEZE, IRQ and TRIGGERED (20 arcs at each corner)
      - Under 0.0001 ns at each corner. The clock-to-output at 10 pF falls from slow to typical to fast on every
-       output (SPI_MISO falling 7.011, 4.147 and 2.743 ns)
+       output arc
    * - botley.v
      - ``write_verilog`` of the final database
      - Ports and instances of each master in the database
-     - None. 203,727 instances of 74 masters
+     - None. 223,033 instances of 75 masters
    * - botley_slow.spef, botley_typical.spef, botley_fast.spef
      - The flow's extraction, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
      - Routed nets of the database, and sign-off's extraction at the same corner
-     - None. 41,001 nets, the routed nets (the 70 port nets join pad and bond pad by abutment and have no wire),
-       869.0, 775.9 and 682.8 pF, the same as sign-off's at each corner
+     - None. 40,864 nets, the routed nets (the 70 port nets join pad and bond pad by abutment and have no wire),
+       826.9, 738.3 and 649.7 pF, the same as sign-off's at each corner
    * - botley_func.sdc, botley_shift.sdc, botley_capture.sdc
      - ``write_sdc`` after reading each mode's constraints, one mode in each session
      - Read into the database alone, and its clocks and worst slack against the mode's own constraints
@@ -365,7 +384,7 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
 The check fails on a timing difference over 0.01 ns. The model is written by the same timer from an extraction that
 sign-off repeats with the same rules, so only the Liberty's rounding and the reading of its output tables at 10 pF
 should remain, and 0.01 ns is a fifth of the 0.05 ns hold uncertainty. A model written from another database or
-corner misses by far more, as the kept bad case with the slow delays in the fast Liberty does (up to 5.40 ns on F15).
+corner misses by far more, as the kept bad case with the slow delays in the fast Liberty does (up to 4.84 ns on F16).
 
 Note the following when you use the views:
 

@@ -386,3 +386,21 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - DRC (3654 s) and LVS clean; clock pin slew 108.7 ps at typical; record 20 of 20; SIGNOFF OPEN, routing open on its 'tool:' row alone
      - 886,131 (sign-off)
      - pass8.rst
+   * - F16 run of record: clean make signoff NUM_CORES=7 at commit 1fdaa0d, the reset mend and the 3031.56 um die
+     - GDS, sign-off and own checks
+     - ECO check: +1.009 / +0.753 / +0.753
+     - 0
+     - +0.082 slow, +0.058 fast in every mode
+     - 0
+     - 0 router markers; every own check passes but the clock tree in shift and capture (insertion 3.811 ns, skew 0.962 ns, slow)
+     - 883,295 (sign-off S16)
+     - pass9.rst
+   * - S16 sign-off of F16, in the same make run
+     - Sign-off
+     - sign-off: +1.009 / +0.753 / +0.753
+     - 0
+     - +0.082 slow, +0.058 fast in every mode
+     - 0
+     - LVS clean (24 of 24); DRC, record and verdict not ended at 19:30; every other check passes, routing open on its 'tool:' row
+     - 883,295 (sign-off)
+     - pass9.rst

@@ -2,8 +2,8 @@
 # Botley reset skew check
 # Runs the testbench's reset and record cases with an SRAM model that takes the enables 8 ns earlier than
 # the address and data, as if RST_N reached the enable registers last, so that an SRAM input cleared
-# between edges writes a wrong row. --selftest runs it on the allocator and reset synchronizer with
-# asynchronous resets kept in tests/cases/reset_skew, which must fail.
+# between edges writes a wrong row. --selftest runs it with tests/cases/reset_skew/async_reset.patch,
+# which gives the allocator and reset synchronizer asynchronous resets again and must fail.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,7 +21,7 @@ fail() {
 command -v verilator > /dev/null || fail "verilator is not on PATH"
 command -v python3 > /dev/null || fail "python3 is not on PATH"
 for file in tests/reset_skew/sram_skew.sv tests/reset_skew/kit_pads.sv tests/scan_enable/kit_cells.sv \
-            tests/cases/reset_skew/botley_clock_async.sv tests/cases/reset_skew/botley_allocator_async.sv; do
+            tests/cases/reset_skew/async_reset.patch; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
@@ -30,17 +30,21 @@ mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("d
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 if [ "$mode" = selftest ]; then
   out=$out-selftest
+  command -v patch > /dev/null || fail "patch is not on PATH"
+  rm -rf "$out"
+  mkdir -p "$out/case"
+  cp -r rtl "$out/case/"
+  (cd "$out/case" && tail -n +2 "$root/tests/cases/reset_skew/async_reset.patch" | patch -s -p1) \
+    || fail "tests/cases/reset_skew/async_reset.patch does not apply"
   for k in "${!design[@]}"; do
-    case "${design[$k]}" in
-      rtl/botley_clock.sv) design[$k]=tests/cases/reset_skew/botley_clock_async.sv ;;
-      rtl/botley_allocator.sv) design[$k]=tests/cases/reset_skew/botley_allocator_async.sv ;;
-    esac
+    design[$k]=$out/case/${design[$k]}
   done
 fi
 
 # Build the testbench
-rm -rf "$out"
+[ "$mode" = selftest ] || rm -rf "$out"
 mkdir -p "$out"
+rm -rf "$out/obj"
 echo "reset_skew: building the testbench ($mode)"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module botley_tb \
   -Mdir "$out/obj" -j 4 -o botley_skew \

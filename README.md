@@ -8,112 +8,119 @@ once capture stops. The chip has 90 pads and full scan in four stagger groups sh
 
 ![Final die](runs/pictures/final.png)
 
-The picture is the final database of run F15 (`make picture-final`, fill cells and wires not drawn): the SRAM block
+The picture is the final database of run F16 (`make picture-final`, fill cells and wires not drawn): the SRAM block
 in the northeast with its two pin channels framed, the logic in the L to its west and south coloured by unit, the
 clock tree buffers in black, and the pad ring.
 
 ## Status
 
-The design is **not signed off**. Commit `4b94077` changed the RTL (the reset synchronizer and the SRAM input
-registers), the shift and capture constraints (SCAN_EN and the test-mode RST_N window) and the floorplan (the core
-is sized from the scan netlist, so the die grows from 2971.08 to 3031.56 um). No layout of that design has finished
-yet: the figures below and the run of record F15 describe the previous design (RTL and flow of `ec4f50a`), and a
-new run of record has to replace them. On the new RTL, signoff's lock, design, bench, coverage and mutants pass,
-and so do the reset skew check (`make check-reset-skew`), the scan-enable and reset rest check and the four-state
-simulation on the RTL.
+The design is **not signed off**. The run of record is F16 (runs/pass9.rst): `make signoff NUM_CORES=7` in a fresh
+clone at commit `1fdaa0d`, with a build folder that began empty. It is the first layout of the RTL, constraints and
+floorplan of commit `4b94077`: the reset synchronizer takes the assertion of RST_N too and no SRAM input changes
+between FCLK edges, SCAN_EN and the test-mode RST_N window are timed, and the core is sized from the scan netlist
+(51.79%), so the die is 3031.56 um square.
 
-On the previous design the run of record left one item open, sign-off's routing top_layer, on its 'tool:' row.
-Everything else passed.
+Its sign-off S16 had not ended when this was written (19:30): DRC was still running. Every check that had ended
+passed (26, LVS among them with 24 of 24), but routing, which is open on its top_layer item alone, the 'tool:' row of
+signoff/pending. DRC, the record and goals checks and the verdict of S16 are not known yet. The recorded figures
+(runs/signoff.csv) were renewed from F16's own build with `signoff run --record` while S16 ran, because the new
+layout moves them.
 
-The run of record is F15 (runs/pass8.rst): `make signoff NUM_CORES=7` in a fresh clone at commit `ec4f50a`, with
-a build folder that began empty. Every stage was built from the flow files of `ec4f50a`; during the route the clone
-moved to `541201c`, which changes only this file, runs/pass7.rst and runs/signoff.csv, none of which a stage reads.
-Its sign-off S15 gave **SIGNOFF OPEN**: 29 checks passed, DRC (3,654 s), LVS, antenna, electrical, slack, clocks,
-placement, power, IR drop, gate-level simulation, mutants, equivalence, record and the goals among them, and
-routing stayed open on its top_layer item alone, which signoff/pending lists with a reason that starts with 'tool:'.
-Every own check of `make own-checks` then passed in the same make run. The run took 3 h 42 min to sign-off's end
-(route 41 min, ECO 102 min, sign-off 61 min) and 26 min for the own checks, 4 h 7 min in all.
-
-F15 repeated run F14 and trial T7 to the byte (runs/pass8.rst), so the trials of pass seven, which mended the
-clock pin slew and test-mode insertion misses of S13 and the ECO's own setup miss of F14, now stand in a run of
-record.
+The project's own checks on F16 pass except the clock tree check in the test modes: at the slow corner the SPI
+flip-flops, which take group 3's clock through the SPI clock multiplexer in shift and capture, end 3.811 ns after
+FCLK against 3.5 ns, and the FCLK skew there is 0.962 ns (0.642 ns at the typical corner) against 0.6 ns. In func
+mode insertion (3.247 ns) and skew (0.398 ns) pass. This is open (below). It took 4 h 2 min from the start to sign-off (route 61 min, ECO 147 min, GDS 13 min), with other work on
+the machine.
 
 CI (`.ci/run` with an empty HOME, now 14 steps with the reset skew check and its self-test) passed at commit
 `bdbbf42` in 26 min 39 s, while a layout run used 7 of the 15 cores; at `bba6bcf` it took 14 min 13 s alone.
 
-The figures below come from F15 and S15 (flow and RTL of commit `ec4f50a`) unless a row names another run.
+The figures below come from F16 and S16 unless a row names another run.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | One vector per FCLK cycle at any fail density | 100% of valid vectors recorded (2995 of 2995) | bench run workload |
 | FREEZE at most 8 cycles after the crossing vector | 7 (limit 5, full 7), zero-delay RTL | bench run workload |
-| Setup at the slow corner with OCV, every mode | met: func +1.071 ns, shift +1.091 ns, capture +1.148 ns; typical and fast met in every mode; recovery and removal met | S15 |
-| Hold at the slow and fast corners, every mode | met: +0.051 ns at the slow corner in every mode; +0.050 ns (func), +0.053 ns (shift) and +0.032 ns (capture) at the fast corner | S15 |
-| Fail bus inputs change no earlier than 1.0 ns and settle within 4.5 ns of FCLK at the pad | setup +4.075 ns (FB_DATA[24]), hold +0.051 ns (FB_DATA[2]), slow corner, func | S15 (scripts/port_slacks.py) |
-| SPI_MOSI settles within 32 ns of the falling SCK edge, SPI_MISO within 10 ns of it (30 ns before the rising edge) | SPI_MOSI setup +5.598 ns, SPI_MISO +2.011 ns, slow corner | S15 (scripts/port_slacks.py) |
-| FREEZE and IRQ at the pad within 12 ns of FCLK | settled 9.62 ns after the edge at the slow corner (TRIGGERED, slack +2.085 ns; FREEZE and IRQ less); in shift the latest scan output IRQ settles at 10.20 ns | S15 (scripts/port_slacks.py) |
-| Outputs into a 10 pF board load | every output timed into 10 pF; the output pads are listed as macro pins held to their tables, and electrical passes | S15 |
-| 90 pads: 70 signal, 6 core VDD, 6 core VSS, 8 I/O supply, core supply on every edge | 70 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS; core VDD and VSS on every edge (doc/pins.rst) | F15 |
-| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | FCLK insertion 3.452 / 2.196 / 1.469 ns in every mode (slow / typical / fast); SCK in func 2.329 / 1.477 / 0.974 ns. FCLK skew 0.397 / 0.305 / 0.279 ns in func and 0.496 / 0.332 / 0.279 ns in shift and capture. Clock pin slew at most 108.7 ps at the typical corner (sign-off clocks, 0 of 7265 pins over 150 ps) | F15 (`make check-clock-tree`), S15 |
-| Static IR drop at most 2% at 1.25 times each load | workload, the heavier load at 50.44 mW: 0.372% VDD and 0.296% VSS at 1.25 times (3.57 and 2.84 mV at the load); shift load at 28.32 mW: 0.195% and 0.167%; own check with the SRAM power corrected (runs/ir.rst). Sign-off's ir check passes | F15, S15 |
-| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F15 |
-| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F15 |
-| Hold buffers under 8% of cell area | 0.95% (517 delay cells, 8,310 um2 of 875,267 um2) | F15 |
-| Starting utilization 52% on a square die | 52.53%, die 2971.08 um square, core 2268.00 um | F15 |
-| About 31,000 instances | 28,054 without ABC buffers after synthesis (speed script), FIRST_FAIL_ENTRIES = 2 | F15 |
-| Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker; no net over the antenna ratio, no pin over its slew or capacitance limit; every signal wire on Metal1 to Metal5 (own check) | S15, F15 |
-| Shift simulation of every chain | all four chains (1818, 1801, 1802 and 1818 flip-flops) pass on the netlist written from the final database (flush, random, rest, capture, 0 errors over 36,397 FCLK cycles), without delays | F15 |
-| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F15 |
+| Setup at the slow corner with OCV, every mode | met: func +1.009 ns, shift +0.753 ns, capture +0.753 ns; typical and fast met in every mode; recovery and removal met (test-mode RST_N: recovery +1.944 ns at the slow corner, removal +1.617 ns at the fast corner) | S16 |
+| Hold at the slow and fast corners, every mode | met: +0.082 ns at the slow corner and +0.058 ns at the fast corner in every mode | S16 |
+| Fail bus inputs change no earlier than 1.0 ns and settle within 4.5 ns of FCLK at the pad | setup +3.923 ns (FB_DATA[26]), hold +0.082 ns (FB_DATA[3]), slow corner, func; SCAN_EN and RST_N take the same window in shift and capture: SCAN_EN setup +3.858 ns, RST_N as above | S16 (scripts/port_slacks.py) |
+| SPI_MOSI settles within 32 ns of the falling SCK edge, SPI_MISO within 10 ns of it (30 ns before the rising edge) | SPI_MOSI setup +4.777 ns, SPI_MISO +1.532 ns, slow corner | S16 (scripts/port_slacks.py) |
+| FREEZE and IRQ at the pad within 12 ns of FCLK | met: worst status output setup slack +2.961 ns (FREEZE, slow corner, func); in shift the latest scan output (TRIGGERED) has +1.764 ns | S16 (scripts/port_slacks.py) |
+| Outputs into a 10 pF board load | every output timed into 10 pF; the output pads are listed as macro pins held to their tables, and electrical passes (28 of 28) | S16 |
+| 90 pads: 70 signal, 6 core VDD, 6 core VSS, 8 I/O supply, core supply on every edge | 70 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS; core VDD and VSS on every edge (doc/pins.rst, which `make pins` on F16 left unchanged) | F16 |
+| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | func: FCLK insertion 3.247 / 2.062 / 1.390 ns (slow / typical / fast), skew 0.398 / 0.289 / 0.243 ns; SCK insertion 2.883 / 1.819 / 1.202 ns. **Not met in shift and capture**: insertion 3.811 ns at the slow corner (SPI flip-flops on group 3's clock) and skew 0.962 / 0.642 / 0.459 ns | F16 (`make check-clock-tree`) |
+| Static IR drop at most 2% at 1.25 times each load | workload, the heavier load at 49.93 mW: 0.361% VDD and 0.289% VSS at 1.25 times (3.46 and 2.77 mV at the load); shift load at 28.14 mW: 0.189% and 0.161%; own check with the SRAM power corrected (runs/ir.rst). Sign-off's ir check passes | F16, S16 |
+| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F16 |
+| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F16 |
+| Hold buffers under 8% of cell area | 0.84% (452 delay cells, 7,352 um2 of 873,106 um2) | F16 |
+| Starting utilization 52% on a square die | 51.79% on the scan netlist that placement starts from, die 3031.56 um square, core 2328.48 um | F16 |
+| About 31,000 instances | 30,760 synthesized cells (sign-off's figure), FIRST_FAIL_ENTRIES = 2 | S16 |
+| Routing on Metal1 to Metal5, DRC and LVS clean | LVS clean (24 of 24), no router marker, no net over the antenna ratio, no pin over its slew or capacitance limit; every signal wire on Metal1 to Metal5 (own check). DRC had not ended when this was written | S16, F16 |
+| Shift simulation of every chain | all four chains (1818, 1801, 1802 and 1818 flip-flops) pass on the netlist written from the final database (flush, random, rest, capture, 9,091 shifts of each chain, 0 errors), without delays | F16 |
+| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F16 |
 
 Closed: specification and review table, reference model, RTL, self-checking testbench (ten runs, coverage and
 mutants in CI, the POST_LIMIT proof), constraints for the three modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze
 (outline below), the flow from synthesis to GDS with seal ring and density fill and a timing ECO on sign-off's view,
-run as one `make signoff` (F15), setup, hold, recovery and removal in every mode and corner, slew and capacitance,
-antenna, the limit loop, FCLK skew and insertion at every corner and clock pin slew (F15, S15), the mutant survivors
-of seed 2 (99 caught by reads with FCLK stopped, 92 proved to change no output), DRC and LVS, scan shift simulation
-of every chain on the final netlist, four-state simulation, TopMetal2 spacing, IR drop for both loads, hold buffer
-area, group balance, the pin list (doc/pins.rst), the record of sign-off's figures (runs/signoff.csv; S15's record
-check passed 20 of 20), the hand-off views (`make handoff` and `make check-handoff` on F15: 15 of 15 checks, the
-Liberty's port timing within 0.0001 ns of static timing on sign-off's parasitics at each corner, the SPEF of each
-corner equal to sign-off's in nets and capacitance), the integration notes (doc/integration.rst), CI.
+run as one `make signoff` (F16), setup, hold, recovery and removal in every mode and corner, slew and capacitance,
+antenna, the limit loop, FCLK skew and insertion in func mode (F16, S16), the reset of the SRAM inputs (no SRAM
+input changes between FCLK edges when RST_N falls; `make check-reset-skew` fails on the previous RTL and passes on
+this one), SCAN_EN and the test-mode RST_N window timed in shift and capture, starting utilization on the scan
+netlist, the mutant survivors of seed 2 (92 proved by `make check-read-data` and 104 by `make check-post-limit` to
+change no output), LVS, four-state simulation, scan shift simulation of every chain on the final netlist, TopMetal2 spacing, IR drop for both loads, hold buffer area, group balance, the pin list
+(doc/pins.rst), the record of sign-off's figures (runs/signoff.csv, renewed from F16's build), the hand-off views
+(`make handoff` and `make check-handoff` on F16: 15 of 15 checks, the Liberty's port timing within 0.0001 ns of
+static timing on sign-off's parasitics at each corner, the SPEF of each corner equal to sign-off's in nets and
+capacitance), the integration notes (doc/integration.rst), CI.
 
 Open:
 
+- FCLK insertion and skew in the test modes (F16, `make check-clock-tree` fails). In shift and capture the SPI
+  flip-flops take group 3's clock through the SPI clock multiplexer and end 3.811 ns after FCLK at the slow corner
+  (limit 3.5 ns), and the FCLK skew is 0.962 ns at the slow corner and 0.642 ns at the typical one (limit 0.6 ns).
+  The ECO's own repair for these pins (delay cells taken out, clock pins moved to the tree's first net) left 31 of
+  them over 3.4 ns in round 2 and 32 in rounds 4 and 6. F15 met both on the smaller die (3.452 ns, 0.496 ns). No
+  further ECO was run.
 - sign-off's routing top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2, as nets
-  above Metal5. It stays a 'tool:' row in signoff/pending. It was tried again with signoff 1.6d on T7's database
-  after the sign-off guide's latest correction and in S15, with the same result, and signoff's layout guide says
-  that ports count. `make check-signal-layers` stands in and passes on F15 (every signal wire on Metal1 to Metal5).
-  This is the only item between S15 and SIGNOFF PASS.
+  above Metal5. It stays a 'tool:' row in signoff/pending. It was tried again in S16 with the same result, and
+  signoff's layout guide says that ports count. `make check-signal-layers` stands in and passes on F16 (every
+  signal wire on Metal1 to Metal5).
 
 Weaknesses found and not mended: survivor 92 of mutant seed 2 has no killing test, because no pin shows it, and
-`make check-read-data` proves that it changes no output (runs/bench.rst); the power analysis counts about a quarter
-of the SRAM writes in the workload, so sign-off's power and IR figures are low, and `make check-ir-drop` corrects
-the SRAM power (runs/ir.rst); the ECO check prints the slowest clock pin of each mode and corner but does not fail
-on it, so clock slew is judged by sign-off alone.
+`make check-read-data` proves that it changes no output (runs/bench.rst); that proof now leaves out loads between
+RST_N falling and the FCLK domain entering reset (at most three FCLK edges), where RST_N has already cleared the
+request toggle that it compares with; `make check-reset-skew` models one skew (enables taken 9 ns, address and data
+1 ns before the next 10 ns edge), not every order in which the reset can reach the registers; the power analysis
+counts about a quarter of the SRAM writes in the workload, so sign-off's power and IR figures are low, and
+`make check-ir-drop` corrects the SRAM power (runs/ir.rst); the ECO check prints the slowest clock pin of each mode
+and corner but does not fail on it, so clock slew is judged by sign-off alone.
 
 ## Release 1.0
 
 Release 1.0 is commit `a7763b1`, with run F13 and sign-off S13 at commit `06836a0` (flow of `ea970ea`): SIGNOFF
 FAIL, 27 checks passed, clocks (clock pin slew, 2 pins) and record failed, routing top_layer open ('tool:'). It is
 not signed off. Its hand-off views and doc/integration.rst came from F13. CI passed on it (`.ci/run` with an empty
-HOME, 12 steps, 15 min 55 s). The run of record has since moved to F15 and S15 (Status above), which close the two
-clock misses of release 1.0; no release has been cut from it.
+HOME, 12 steps, 15 min 55 s). The run of record has since moved to F16 and S16 (Status above), a layout of a changed
+RTL, constraints and floorplan; no release has been cut from it.
 
 ## RTL freeze
 
-The RTL was frozen at commit `e73f18d`. It changed once since, at commit `322de05`, for a reason from the layout:
-the synthesized read multiplexer took banks of both pin channels into each of its first-level cells, so all 512
-SRAM outputs had to leave their channels, and the channels' west mouths overflowed (runs/pass5.rst).
-`botley_read_mux` now selects among the four banks of one channel, and the allocator has one per channel. The bench,
-coverage, mutants, equivalence and gate-level simulation pass on the new RTL (S11). The outline:
+The RTL was frozen at commit `e73f18d`. It changed twice since, each time for a fault that the layout or a later
+reading found. At commit `322de05` the synthesized read multiplexer took banks of both pin channels into each of its
+first-level cells, so all 512 SRAM outputs had to leave their channels, and the channels' west mouths overflowed
+(runs/pass5.rst). `botley_read_mux` now selects among the four banks of one channel, and the allocator has one per
+channel. At commit `4b94077` the reset synchronizer took over the assertion of RST_N as well as its release, the SRAM
+address and data registers lost their reset and the SRAM enables became synchronously cleared, because an
+asynchronous clear could change an SRAM input between edges and write a wrong row (runs/pass9.rst). The bench,
+coverage, mutants, equivalence and gate-level simulation pass on this RTL (S16). The outline:
 
 | Figure | Value |
 |---|---|
-| Standard-cell area of the scan netlist at the floorplan | 590,418 um2 (28,054 instances without ABC buffers after synthesis) |
+| Standard-cell area of the scan netlist at the floorplan | 696,588 um2, counting each group flip-flop at its scan twin's area (F16) |
 | SRAM area (eight 1024x64) | 2,111,569 um2 |
-| Core | 2268.00 x 2268.00 um at (350.40, 351.54), 5.144 mm2, 52.53% utilization |
-| Die | 2971.08 x 2971.08 um, 8.827 mm2 |
-| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 886,131 um2 (run S15) |
+| Core | 2328.48 x 2328.48 um at (350.40, 351.54), 5.422 mm2, 51.79% utilization |
+| Die | 3031.56 x 3031.56 um, 9.190 mm2 (the lock's die-area goal allows 9.2 mm2) |
+| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 883,295 um2 (run S16) |
 
 ## Documents
 

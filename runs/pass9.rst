@@ -193,4 +193,5 @@ Other checks of this pass
   check-read-data`` proves that 92 changes no output (as before), and ``make check-post-limit`` now shows that the
   post pointer is 0 before the trigger, so 104 (trig_valid stuck at 1 in the blocked term) changes no output either.
 * CI (``.ci/run`` with an empty HOME) failed at ``196a563`` on the post-limit proof and its self-test, which had not
-  yet followed the reset (12 of 14 steps), and passed 14 of 14 at ``bdbbf42`` in 26 min 39 s.
+  yet followed the reset (12 of 14 steps), and passed 14 of 14 at ``bdbbf42`` in 26 min 39 s and at ``186b7eb`` in 23 min 10 s, each time beside a layout or
+  sign-off run.

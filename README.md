@@ -33,7 +33,7 @@ mode insertion (3.247 ns) and skew (0.398 ns) pass. This is open (below). It too
 the machine.
 
 CI (`.ci/run` with an empty HOME, now 14 steps with the reset skew check and its self-test) passed at commit
-`bdbbf42` in 26 min 39 s, while a layout run used 7 of the 15 cores; at `bba6bcf` it took 14 min 13 s alone.
+`186b7eb` in 23 min 10 s, while sign-off S16 shared the machine; at `bba6bcf` it took 14 min 13 s alone.
 
 The figures below come from F16 and S16 unless a row names another run.
 

@@ -291,18 +291,15 @@ corrects that (runs/ir.rst).
 Sign-off status
 ---------------
 
-Sign-off S16 had not ended when these notes were written: DRC was still running, and its verdict is in the README.
-The design is not signed off. You can rely on the following (S16, and F16 for the project's own checks):
+Sign-off S16 gave SIGNOFF OPEN with 29 checks passed, so the design is not signed off. You can rely on the following (S16, and F16 for the project's own checks):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Result
-   * - LVS, routing opens and shorts, antenna
+   * - DRC, LVS, routing opens and shorts, antenna
      - Clean
-   * - DRC
-     - Not ended when this was written
    * - Setup in every mode and corner
      - Met, worst +0.753 ns (shift and capture, slow)
    * - Hold in every mode and corner

@@ -74,7 +74,7 @@ the read data proof), so the times are longer than F15's. Stage times:
    * - GDS (seal ring and fill)
      - 769
    * - sign-off
-     - from 18:18; DRC still running at 19:30 (LVS ended after 2756 s)
+     - 6720 (18:18 to 20:10; drc 6516 s of it, lvs 2756 s)
 
 The detailed route went 26,710 / 9,444 / 9,151 / 558 / 72 / 0 markers over its passes. The ECO check passed every
 mode and corner:
@@ -119,16 +119,20 @@ Sign-off S16
         parasitics, electrical (28 of 28), slack (63 of 63), corners, macros, rtl, clocks (33 of 33), exceptions,
         constrained, sdc, gatesim (20 of 20), power, mutants, ir
   PASS  lvs          24 of 24 items passed, 2756 s
+  PASS  drc          3 of 3 items passed, 6516 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
   OPEN  routing      5 of 6 items passed, 1218 s
+  SIGNOFF OPEN botley (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-When this record was written (19:30) DRC was still running, so the record, goals and DRC checks and the verdict of
-S16 are not known here; the README gives them once S16 ends. Every check that had ended passed, but routing, which
-is open on its top_layer item alone, the 'tool:' row of signoff/pending.
+S16 took 1 h 52 min, most of it in DRC's extra rules on one core each while other work shared the machine.
+Every check passed but routing, which is open on its top_layer item alone, the 'tool:' row of signoff/pending.
 
 The record check compares with runs/signoff.csv. The new RTL, constraints and floorplan move its figures (die
 9.19 mm2 against 8.83, setup +0.753 ns against +1.071, hold +0.058 ns against +0.032), so while S16 ran the figures
 were written again from F16's own build with ``signoff run --record --only bench,size,placement,routing,power,slack,
-sdc,constrained,exceptions,goals``, which passed those checks and wrote 18 figures (commit ``c4b7030``).
+sdc,constrained,exceptions,goals``, which passed those checks and wrote 18 figures (commit ``c4b7030``). S16 read the
+file after that run had written it, and its record check passed 20 of 20.
 
 
 routing top_layer was tried again in S16 and again counts the 70 signal ports, whose pins are their bond pads on
@@ -138,7 +142,7 @@ Own checks
 ----------
 
 The own checks ran on F16's final database in the same clone while sign-off ran (18:31 to 19:04, check-ir-drop from 18:53 on the activity that S16 wrote); ``make signoff``
-then ran them again after sign-off, which had not started when this record was written.
+then started them again after sign-off, at 20:10, which had not ended when this record was written.
 
 .. list-table::
    :header-rows: 1

@@ -401,6 +401,6 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - 0
      - +0.082 slow, +0.058 fast in every mode
      - 0
-     - LVS clean (24 of 24); DRC, record and verdict not ended at 19:30; every other check passes, routing open on its 'tool:' row
+     - DRC (6516 s) and LVS clean; record 20 of 20 on the csv renewed from F16's build; SIGNOFF OPEN, routing open on its 'tool:' row alone
      - 883,295 (sign-off)
      - pass9.rst

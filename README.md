@@ -20,17 +20,17 @@ floorplan of commit `4b94077`: the reset synchronizer takes the assertion of RST
 between FCLK edges, SCAN_EN and the test-mode RST_N window are timed, and the core is sized from the scan netlist
 (51.79%), so the die is 3031.56 um square.
 
-Its sign-off S16 had not ended when this was written (19:30): DRC was still running. Every check that had ended
-passed (26, LVS among them with 24 of 24), but routing, which is open on its top_layer item alone, the 'tool:' row of
-signoff/pending. DRC, the record and goals checks and the verdict of S16 are not known yet. The recorded figures
-(runs/signoff.csv) were renewed from F16's own build with `signoff run --record` while S16 ran, because the new
-layout moves them.
+Its sign-off S16 gave **SIGNOFF OPEN**: 29 checks passed, DRC (6,516 s, on a shared machine), LVS (24 of 24),
+antenna, electrical, slack (63 of 63), clocks, crossings, placement, power, IR drop, gate-level simulation, mutants,
+equivalence, record (20 of 20) and the goals among them, and routing stayed open on its top_layer item alone, which
+signoff/pending lists with a reason that starts with 'tool:'. The recorded figures (runs/signoff.csv) had been
+renewed from F16's own build with `signoff run --record` while S16 ran, because the new layout moves them.
 
 The project's own checks on F16 pass except the clock tree check in the test modes: at the slow corner the SPI
 flip-flops, which take group 3's clock through the SPI clock multiplexer in shift and capture, end 3.811 ns after
 FCLK against 3.5 ns, and the FCLK skew there is 0.962 ns (0.642 ns at the typical corner) against 0.6 ns. In func
-mode insertion (3.247 ns) and skew (0.398 ns) pass. This is open (below). It took 4 h 2 min from the start to sign-off (route 61 min, ECO 147 min, GDS 13 min), with other work on
-the machine.
+mode insertion (3.247 ns) and skew (0.398 ns) pass. This is open (below). It took 4 h 2 min from the start to sign-off (route 61 min, ECO 147 min, GDS 13 min) and 1 h 52 min for
+sign-off, with other work on the machine.
 
 CI (`.ci/run` with an empty HOME, now 14 steps with the reset skew check and its self-test) passed at commit
 `186b7eb` in 23 min 10 s, while sign-off S16 shared the machine; at `bba6bcf` it took 14 min 13 s alone.
@@ -55,7 +55,7 @@ The figures below come from F16 and S16 unless a row names another run.
 | Hold buffers under 8% of cell area | 0.84% (452 delay cells, 7,352 um2 of 873,106 um2) | F16 |
 | Starting utilization 52% on a square die | 51.79% on the scan netlist that placement starts from, die 3031.56 um square, core 2328.48 um | F16 |
 | About 31,000 instances | 30,760 synthesized cells (sign-off's figure), FIRST_FAIL_ENTRIES = 2 | S16 |
-| Routing on Metal1 to Metal5, DRC and LVS clean | LVS clean (24 of 24), no router marker, no net over the antenna ratio, no pin over its slew or capacitance limit; every signal wire on Metal1 to Metal5 (own check). DRC had not ended when this was written | S16, F16 |
+| Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker, no net over the antenna ratio, no pin over its slew or capacitance limit; every signal wire on Metal1 to Metal5 (own check) | S16, F16 |
 | Shift simulation of every chain | all four chains (1818, 1801, 1802 and 1818 flip-flops) pass on the netlist written from the final database (flush, random, rest, capture, 9,091 shifts of each chain, 0 errors), without delays | F16 |
 | No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F16 |
 
@@ -67,7 +67,7 @@ antenna, the limit loop, FCLK skew and insertion in func mode (F16, S16), the re
 input changes between FCLK edges when RST_N falls; `make check-reset-skew` fails on the previous RTL and passes on
 this one), SCAN_EN and the test-mode RST_N window timed in shift and capture, starting utilization on the scan
 netlist, the mutant survivors of seed 2 (92 proved by `make check-read-data` and 104 by `make check-post-limit` to
-change no output), LVS, four-state simulation, scan shift simulation of every chain on the final netlist, TopMetal2 spacing, IR drop for both loads, hold buffer area, group balance, the pin list
+change no output), DRC and LVS, four-state simulation, scan shift simulation of every chain on the final netlist, TopMetal2 spacing, IR drop for both loads, hold buffer area, group balance, the pin list
 (doc/pins.rst), the record of sign-off's figures (runs/signoff.csv, renewed from F16's build), the hand-off views
 (`make handoff` and `make check-handoff` on F16: 15 of 15 checks, the Liberty's port timing within 0.0001 ns of
 static timing on sign-off's parasitics at each corner, the SPEF of each corner equal to sign-off's in nets and

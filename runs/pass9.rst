@@ -142,7 +142,8 @@ Own checks
 ----------
 
 The own checks ran on F16's final database in the same clone while sign-off ran (18:31 to 19:04, check-ir-drop from 18:53 on the activity that S16 wrote); ``make signoff``
-then started them again after sign-off, at 20:10, which had not ended when this record was written.
+then ran them again after sign-off (20:10 to 20:45) with the same results, and ended with "own checks failed:
+check-clock-tree", so the make run exited with an error. The whole run took 6 h 29 min.
 
 .. list-table::
    :header-rows: 1

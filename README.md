@@ -29,7 +29,7 @@ renewed from F16's own build with `signoff run --record` while S16 ran, because 
 The project's own checks on F16 pass except the clock tree check in the test modes: at the slow corner the SPI
 flip-flops, which take group 3's clock through the SPI clock multiplexer in shift and capture, end 3.811 ns after
 FCLK against 3.5 ns, and the FCLK skew there is 0.962 ns (0.642 ns at the typical corner) against 0.6 ns. In func
-mode insertion (3.247 ns) and skew (0.398 ns) pass. This is open (below). It took 4 h 2 min from the start to sign-off (route 61 min, ECO 147 min, GDS 13 min) and 1 h 52 min for
+mode insertion (3.247 ns) and skew (0.398 ns) pass. This is open (below), and `make signoff` ended with "own checks failed: check-clock-tree" (6 h 29 min in all). It took 4 h 2 min from the start to sign-off (route 61 min, ECO 147 min, GDS 13 min) and 1 h 52 min for
 sign-off, with other work on the machine.
 
 CI (`.ci/run` with an empty HOME, now 14 steps with the reset skew check and its self-test) passed at commit

@@ -64,7 +64,9 @@ $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	@flow/stamp.sh $@ $< flow/route.tcl flow/route_detail.tcl flow/antenna.tcl $(COMMON) $(SDC)
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
 	@flow/stamp.sh $@ $< flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/antenna.tcl $(COMMON) $(SDC) $(ECO_ROUNDS)
-$(STAMPS)/gds.sha: $(STAMPS)/eco.sha FORCE
+$(STAMPS)/eco_sck.sha: $(STAMPS)/eco.sha FORCE
+	@flow/stamp.sh $@ $< flow/extract.tcl flow/eco_sck.tcl flow/antenna.tcl $(COMMON) $(SDC)
+$(STAMPS)/gds.sha: $(STAMPS)/eco_sck.sha FORCE
 	@flow/stamp.sh $@ $< flow/gds.sh flow/fill.py $(COMMON)
 $(STAMPS)/timing.sha: $(STAMPS)/place.sha FORCE
 	@flow/stamp.sh $@ $< flow/timing.tcl $(COMMON) $(SDC)
@@ -170,8 +172,8 @@ route: $(FLOW_DIR)/routed.odb
 # run F14 the sixth round's repairs, timed on placement estimates, left func and shift setup at
 # -0.613 ns after their route.
 ECO_ROUNDS := 1:func:routed:eco1 2:shift:eco1:eco2 3:func:eco2:eco3 4:shift:eco3:eco4 5:func:eco4:eco5 \
-	6:shift:eco5:eco6 7:func:eco6:final:closing
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
+	6:shift:eco5:eco6 7:func:eco6:eco7:closing
+$(FLOW_DIR)/eco7.odb: $(FLOW_DIR)/routed.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	@echo "stage: eco"
 	@start=$$(date +%s); \
 	for entry in $(ECO_ROUNDS); do \
@@ -185,6 +187,18 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	  echo "stage: eco round $$round ($$mode) done after $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "stage: eco done in $$(( $$(date +%s) - start )) s"
+
+# The falling-edge SCK registers' clock in the test modes, on the last round's parasitics
+# (flow/eco_sck.tcl). The rounds above met every slack in run F16 and left these registers
+# at 3.455 to 3.811 ns from the FCLK pad in shift, against 3.5 ns.
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco7.odb $(STAMPS)/eco_sck.sha $(SRAM_LIBS)
+	@echo "stage: eco_sck"
+	@start=$$(date +%s); \
+	INPUT_STAGE=eco7 $(OPENROAD) -log $(LOGS)/extract_eco7.log flow/extract.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/extract_eco7.log; exit 1; }; \
+	script -qefc "env INPUT_STAGE=eco7 OUTPUT_STAGE=final $(OPENROAD) flow/eco_sck.tcl" $(LOGS)/eco_sck.log > /dev/null \
+	  || { tail -20 $(LOGS)/eco_sck.log; exit 1; }; \
+	echo "stage: eco_sck done in $$(( $$(date +%s) - start )) s"
 eco: $(FLOW_DIR)/final.odb
 
 # Timing of the final database in every mode and corner on its extracted parasitics, each

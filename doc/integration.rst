@@ -5,8 +5,8 @@ Botley is a 32-channel fail capture memory in IHP SG13G2, delivered as a die of 
 90 pads, a seal ring and fill. It takes one fail vector per FCLK cycle at 100 MHz from the tester's fail bus, and you
 configure it and read its results over SPI. What the pins and registers do is specified in Botley interface.
 
-The figures come from run F16, the run of record, and from its sign-off S16, as each table or sentence names them.
-The worst slack of each port group is read from S16's timing reports by scripts/port_slacks.py.
+The figures come from run F17, the run of record, and from its sign-off S17, as each table or sentence names them.
+The worst slack of each port group is read from S17's timing reports by scripts/port_slacks.py.
 
 Pads and supplies
 -----------------
@@ -70,7 +70,7 @@ and every edge carries core supply pads, so you can feed VDD and VSS from all fo
      - 3.3 V
      - 3.0 V (slow), 3.6 V (fast)
 
-The 65 inputs use sg13g2_IOPadIn and the 5 outputs sg13g2_IOPadOut16mA (run F16).
+The 65 inputs use sg13g2_IOPadIn and the 5 outputs sg13g2_IOPadOut16mA (run F17).
 
 Clocks
 ------
@@ -113,7 +113,7 @@ Port timing
 
 The constraints time each port against its clock at the pad with 5% derate, 0.3 ns setup uncertainty and 0.05 ns
 hold uncertainty. The table gives the budget of each port group and its worst sign-off slack over the three
-corners in func mode (S16).
+corners in func mode (S17).
 
 .. list-table::
    :header-rows: 1
@@ -131,25 +131,25 @@ corners in func mode (S16).
    * - SPI_MOSI
      - Falling SCK, sampled on the rising edge
      - Changes no earlier than the falling edge and settles no later than 32 ns after it
-     - +4.777 ns (slow)
-     - +40.452 ns (fast)
+     - +4.647 ns (slow)
+     - +40.470 ns (fast)
    * - SPI_CS_N
      - Falling SCK
      - As SPI_MOSI, into the asynchronous clears of the SPI target
-     - +4.469 ns recovery (slow)
-     - +0.334 ns removal (fast)
+     - +4.337 ns recovery (slow)
+     - +0.546 ns removal (fast)
    * - SPI_MISO
      - Falling SCK launches, rising edge samples
      - Settled no later than 10 ns after the falling edge (output delay 30 ns)
-     - +1.532 ns (slow)
-     - +42.689 ns (fast)
+     - +2.092 ns (slow)
+     - +42.494 ns (fast)
    * - FREEZE, IRQ, ARMED, TRIGGERED
      - Rising FCLK
      - Output within 12 ns of the edge
-     - +2.961 ns (FREEZE, slow)
+     - +2.960 ns (FREEZE, slow)
      - +2.793 ns (ARMED, fast)
 
-In shift and capture the tester drives RST_N and SCAN_EN with the fail bus window as well (S16):
+In shift and capture the tester drives RST_N and SCAN_EN with the fail bus window as well (S17):
 
 .. list-table::
    :header-rows: 1
@@ -160,18 +160,18 @@ In shift and capture the tester drives RST_N and SCAN_EN with the fail bus windo
      - Worst hold or removal slack
    * - RST_N
      - Recovery and removal at the FCLK root registers; the reset synchronizer's input
-     - +1.944 ns recovery (phase[0], slow)
+     - +1.943 ns recovery (phase[0], slow)
      - +1.617 ns removal (phase[1], fast)
    * - SCAN_EN
      - shift_mode and quiet on the FCLK root
-     - +3.858 ns (quiet, slow)
-     - Met; every hold check in shift and capture is +0.058 ns or more
+     - +3.866 ns (quiet, slow)
+     - Met; every hold check in shift and capture is +0.053 ns or more
 
 Sample FREEZE, IRQ, ARMED and TRIGGERED on the second rising FCLK edge after the edge that loads their registers, or
 later. With that rule FREEZE is sampled high at most 8 FCLK edges after the edge that sampled the vector that
 crossed a limit (7 in zero-delay simulation, bench run workload). The input setup and hold windows and the output
 change times referred to the pads were worked out from S15's reports, on the previous layout, and have not been
-worked out again for S16.
+worked out again for S16 or S17.
 
 Board loads
 -----------
@@ -249,13 +249,13 @@ RTL only, never on a netlist with delays.
      - 1818 and one lockup latch
      - pass
 
-The chain lengths and the shift simulation are from run F16. Drive SCAN_IN[g] and sample SCAN_OUT[g] around the
+The chain lengths and the shift simulation are from run F17. Drive SCAN_IN[g] and sample SCAN_OUT[g] around the
 shift of chain g with the fail bus and status output timing above. A full load of the longest chain takes 1818
 rotations, 72.7 us at 100 MHz. In shift the latest scan output is TRIGGERED, with a setup slack of +1.764 ns at the
-slow corner against the 12 ns output budget (S16), so sample scan outputs on the second rising edge as well.
+slow corner against the 12 ns output budget (S17), so sample scan outputs on the second rising edge as well.
 
 Hold SPI_MOSI and SPI_CS_N steady while you scan. In shift and capture SPI_MOSI is timed against FCLK like a fail
-bus input, with a hold slack of +0.403 ns at the slow corner (S16).
+bus input, with a hold slack of +0.532 ns at the slow corner (S17).
 
 Power and IR drop
 -----------------
@@ -276,22 +276,22 @@ typical corner, fed at the six VDD and six VSS pads.
      - 49.93 mW, SRAMs 22.61 mW
      - 3.46 mV (0.29%) / 2.77 mV (0.23%)
      - 0.36% / 0.29%
-     - F16
+     - F17
    * - Random-fill shift, every scan flip-flop toggling with probability 0.5 at each shift of its chain
      - 28.14 mW, SRAMs 1.07 mW, pads 3.89 mW
      - 1.81 mV (0.15%) / 1.55 mV (0.13%)
      - 0.19% / 0.16%
-     - F16
+     - F17
 
 The workload is the heavier load. The SRAM figures rest on the SRAM's typical-corner Liberty energies, and the
 SRAM's abstract gives no drop inside a bank, so treat them as estimates. Sign-off's own power check reports
-33.15 mW for the workload (S16), because its analysis counts about a quarter of the SRAM writes. The IR check
+33.15 mW for the workload (S17), because its analysis counts about a quarter of the SRAM writes. The IR check
 corrects that (runs/ir.rst).
 
 Sign-off status
 ---------------
 
-Sign-off S16 gave SIGNOFF OPEN with 29 checks passed, so the design is not signed off. You can rely on the following (S16, and F16 for the project's own checks):
+Sign-off S17 gave SIGNOFF OPEN with 29 checks passed, so the design is not signed off. You can rely on the following (S17, and F17 for the project's own checks):
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +301,9 @@ Sign-off S16 gave SIGNOFF OPEN with 29 checks passed, so the design is not signe
    * - DRC, LVS, routing opens and shorts, antenna
      - Clean
    * - Setup in every mode and corner
-     - Met, worst +0.753 ns (shift and capture, slow)
+     - Met, worst +0.551 ns (shift and capture, slow)
    * - Hold in every mode and corner
-     - Met, worst +0.058 ns (fast)
+     - Met, worst +0.053 ns (fast)
    * - Slew, capacitance and fanout
      - No pin over at any corner
    * - Clock pin slew, port register skew
@@ -311,11 +311,9 @@ Sign-off S16 gave SIGNOFF OPEN with 29 checks passed, so the design is not signe
    * - Crossings, power, IR drop, equivalence, gate-level simulation
      - Pass
    * - Scan shift simulation of every chain, four-state simulation, TopMetal2 spacing, IR drop of both loads, FCLK
-       insertion and skew in func mode
-     - Pass (own checks, F16): func insertion 3.247 ns and skew 0.398 ns at most, at the slow corner
-   * - FCLK insertion and skew in shift and capture
-     - Not met (own check, F16): insertion 3.811 ns at the SPI flip-flops and skew 0.962 ns at the slow corner,
-       against 3.5 ns and 0.6 ns
+       insertion and skew in every mode
+     - Pass (own checks, F17): FCLK insertion 3.260 ns and skew 0.411 ns at most (shift and capture, slow corner);
+       func 3.248 ns and 0.398 ns
 
 Sign-off leaves one item open:
 
@@ -347,11 +345,11 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
    * - View
      - How it is made
      - Compared against
-     - Difference (run F16)
+     - Difference (run F17)
    * - botley.gds
      - Routed DEF streamed with the kit's cells, the kit's seal ring and the project's own fill
      - Top cell, outline and the instances of the database
-     - None. Outline 3031.560 um square as the die, all 223,033 instances placed, 24 seal ring shapes, 906,381
+     - None. Outline 3031.560 um square as the die, all 223,028 instances placed, 24 seal ring shapes, 906,377
        fill cells
    * - botley.lef
      - ``write_abstract_lef -bloat_occupied_layers``
@@ -367,11 +365,11 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
    * - botley.v
      - ``write_verilog`` of the final database
      - Ports and instances of each master in the database
-     - None. 223,033 instances of 75 masters
+     - None. 223,028 instances of 75 masters
    * - botley_slow.spef, botley_typical.spef, botley_fast.spef
      - The flow's extraction, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
      - Routed nets of the database, and sign-off's extraction at the same corner
-     - None. 40,864 nets, the routed nets (the 70 port nets join pad and bond pad by abutment and have no wire),
+     - None. 40,866 nets, the routed nets (the 70 port nets join pad and bond pad by abutment and have no wire),
        826.9, 738.3 and 649.7 pF, the same as sign-off's at each corner
    * - botley_func.sdc, botley_shift.sdc, botley_capture.sdc
      - ``write_sdc`` after reading each mode's constraints, one mode in each session
@@ -381,7 +379,7 @@ runs it on the kept bad views in tests/cases/handoff, each of which must fail at
 The check fails on a timing difference over 0.01 ns. The model is written by the same timer from an extraction that
 sign-off repeats with the same rules, so only the Liberty's rounding and the reading of its output tables at 10 pF
 should remain, and 0.01 ns is a fifth of the 0.05 ns hold uncertainty. A model written from another database or
-corner misses by far more, as the kept bad case with the slow delays in the fast Liberty does (up to 4.84 ns on F16).
+corner misses by far more, as the kept bad case with the slow delays in the fast Liberty does (up to 4.84 ns on F17).
 
 Note the following when you use the views:
 

@@ -404,3 +404,21 @@ standard-cell area (SRAMs and pads left out). The records beside this table give
      - DRC (6516 s) and LVS clean; record 20 of 20 on the csv renewed from F16's build; SIGNOFF OPEN, routing open on its 'tool:' row alone
      - 883,295 (sign-off)
      - pass9.rst
+   * - F17 run of record: F16's build through its seven ECO rounds, then the ECO stage eco_sck of commit 4898162 (falling-edge SCK-domain registers on their own clock branches in the test modes) and the GDS
+     - GDS, sign-off and own checks
+     - ECO check: +1.006 / +0.551 / +0.551
+     - 0
+     - +0.082 slow, +0.053 fast in every mode
+     - 0
+     - 0 router markers; every own check passes, the clock tree in shift and capture among them (insertion 3.260 ns, skew 0.411 ns, slow)
+     - 883,299 (sign-off S17)
+     - pass10.rst
+   * - S17 sign-off of F17 (make signoff in F17's clone)
+     - Sign-off
+     - sign-off: +1.006 / +0.551 / +0.551
+     - 0
+     - +0.082 slow, +0.053 fast in every mode
+     - 0
+     - DRC (5537 s) and LVS clean; record 20 of 20 on the csv renewed from F17's build; SIGNOFF OPEN, routing open on its 'tool:' row alone
+     - 883,299 (sign-off)
+     - pass10.rst

@@ -8,83 +8,77 @@ once capture stops. The chip has 90 pads and full scan in four stagger groups sh
 
 ![Final die](runs/pictures/final.png)
 
-The picture is the final database of run F16 (`make picture-final`, fill cells and wires not drawn): the SRAM block
+The picture is the final database of run F17 (`make picture-final`, fill cells and wires not drawn): the SRAM block
 in the northeast with its two pin channels framed, the logic in the L to its west and south coloured by unit, the
 clock tree buffers in black, and the pad ring.
 
 ## Status
 
-The design is **not signed off**. The run of record is F16 (runs/pass9.rst): `make signoff NUM_CORES=7` in a fresh
-clone at commit `1fdaa0d`, with a build folder that began empty. It is the first layout of the RTL, constraints and
-floorplan of commit `4b94077`: the reset synchronizer takes the assertion of RST_N too and no SRAM input changes
-between FCLK edges, SCAN_EN and the test-mode RST_N window are timed, and the core is sized from the scan netlist
-(51.79%), so the die is 3031.56 um square.
+The design is **not signed off**. The run of record is F17 (runs/pass10.rst). It is run F16 (runs/pass9.rst:
+`make signoff NUM_CORES=7` in a fresh clone at commit `1fdaa0d`, from an empty build folder) up to its seven ECO
+rounds, followed by the ECO stage eco_sck of commit `4898162`, which gives the falling-edge SCK-domain registers
+their own clock branches in the test modes. F16's final database served as eco7.odb, since no input of the stages
+before eco_sck changed. A clean rebuild of `4898162` from an empty build folder, at the same thread count, ran
+beside sign-off to show that F17 rebuilds from committed files; runs/pass10.rst gives its state.
 
-Its sign-off S16 gave **SIGNOFF OPEN**: 29 checks passed, DRC (6,516 s, on a shared machine), LVS (24 of 24),
-antenna, electrical, slack (63 of 63), clocks, crossings, placement, power, IR drop, gate-level simulation, mutants,
-equivalence, record (20 of 20) and the goals among them, and routing stayed open on its top_layer item alone, which
-signoff/pending lists with a reason that starts with 'tool:'. The recorded figures (runs/signoff.csv) had been
-renewed from F16's own build with `signoff run --record` while S16 ran, because the new layout moves them.
+Its sign-off S17 gave **SIGNOFF OPEN**: 29 checks passed, DRC (5,537 s), LVS (24 of 24, 2,193 s), antenna,
+electrical, slack (63 of 63), clocks (33 of 33), crossings, placement, power, IR drop, gate-level simulation,
+mutants, equivalence, record (20 of 20) and the goals among them, and routing stayed open on its top_layer item
+alone, which signoff/pending lists with a reason that starts with 'tool:'. The recorded figures (runs/signoff.csv)
+were renewed from F17's own build with `signoff run --record` before S17 (commit `d37bf88`), because the new clock
+branches move the test-mode setup slack from +0.753 to +0.551 ns.
 
-The project's own checks on F16 pass except the clock tree check in the test modes: at the slow corner the SPI
-flip-flops, which take group 3's clock through the SPI clock multiplexer in shift and capture, end 3.811 ns after
-FCLK against 3.5 ns, and the FCLK skew there is 0.962 ns (0.642 ns at the typical corner) against 0.6 ns. In func
-mode insertion (3.247 ns) and skew (0.398 ns) pass. This is open (below), and `make signoff` ended with "own checks failed: check-clock-tree" (6 h 29 min in all). It took 4 h 2 min from the start to sign-off (route 61 min, ECO 147 min, GDS 13 min) and 1 h 52 min for
-sign-off, with other work on the machine.
+`make signoff` in F17's clone ran sign-off S17 (1 h 32 min) and then the project's own checks (31 min), and ended
+with "own checks: all passed". The clock tree check passes among them: in shift and capture the FCLK insertion is
+3.260 ns and the skew 0.411 ns at the slow corner (F16: 3.811 and 0.962 ns).
 
-CI (`.ci/run` with an empty HOME, now 14 steps with the reset skew check and its self-test) passed at commit
-`186b7eb` in 23 min 10 s, while sign-off S16 shared the machine; at `bba6bcf` it took 14 min 13 s alone.
+CI (`.ci/run` with an empty HOME, 14 steps) passed at commit `d37bf88` in 21 min 55 s, beside the rebuild.
 
-The figures below come from F16 and S16 unless a row names another run.
+The figures below come from F17 and S17 unless a row names another run.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | One vector per FCLK cycle at any fail density | 100% of valid vectors recorded (2995 of 2995) | bench run workload |
 | FREEZE at most 8 cycles after the crossing vector | 7 (limit 5, full 7), zero-delay RTL | bench run workload |
-| Setup at the slow corner with OCV, every mode | met: func +1.009 ns, shift +0.753 ns, capture +0.753 ns; typical and fast met in every mode; recovery and removal met (test-mode RST_N: recovery +1.944 ns at the slow corner, removal +1.617 ns at the fast corner) | S16 |
-| Hold at the slow and fast corners, every mode | met: +0.082 ns at the slow corner and +0.058 ns at the fast corner in every mode | S16 |
-| Fail bus inputs change no earlier than 1.0 ns and settle within 4.5 ns of FCLK at the pad | setup +3.923 ns (FB_DATA[26]), hold +0.082 ns (FB_DATA[3]), slow corner, func; SCAN_EN and RST_N take the same window in shift and capture: SCAN_EN setup +3.858 ns, RST_N as above | S16 (scripts/port_slacks.py) |
-| SPI_MOSI settles within 32 ns of the falling SCK edge, SPI_MISO within 10 ns of it (30 ns before the rising edge) | SPI_MOSI setup +4.777 ns, SPI_MISO +1.532 ns, slow corner | S16 (scripts/port_slacks.py) |
-| FREEZE and IRQ at the pad within 12 ns of FCLK | met: worst status output setup slack +2.961 ns (FREEZE, slow corner, func); in shift the latest scan output (TRIGGERED) has +1.764 ns | S16 (scripts/port_slacks.py) |
-| Outputs into a 10 pF board load | every output timed into 10 pF; the output pads are listed as macro pins held to their tables, and electrical passes (28 of 28) | S16 |
-| 90 pads: 70 signal, 6 core VDD, 6 core VSS, 8 I/O supply, core supply on every edge | 70 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS; core VDD and VSS on every edge (doc/pins.rst, which `make pins` on F16 left unchanged) | F16 |
-| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | func: FCLK insertion 3.247 / 2.062 / 1.390 ns (slow / typical / fast), skew 0.398 / 0.289 / 0.243 ns; SCK insertion 2.883 / 1.819 / 1.202 ns. **Not met in shift and capture**: insertion 3.811 ns at the slow corner (SPI flip-flops on group 3's clock) and skew 0.962 / 0.642 / 0.459 ns | F16 (`make check-clock-tree`) |
-| Static IR drop at most 2% at 1.25 times each load | workload, the heavier load at 49.93 mW: 0.361% VDD and 0.289% VSS at 1.25 times (3.46 and 2.77 mV at the load); shift load at 28.14 mW: 0.189% and 0.161%; own check with the SRAM power corrected (runs/ir.rst). Sign-off's ir check passes | F16, S16 |
-| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F16 |
-| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F16 |
-| Hold buffers under 8% of cell area | 0.84% (452 delay cells, 7,352 um2 of 873,106 um2) | F16 |
-| Starting utilization 52% on a square die | 51.79% on the scan netlist that placement starts from, die 3031.56 um square, core 2328.48 um | F16 |
-| About 31,000 instances | 30,760 synthesized cells (sign-off's figure), FIRST_FAIL_ENTRIES = 2 | S16 |
-| Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker, no net over the antenna ratio, no pin over its slew or capacitance limit; every signal wire on Metal1 to Metal5 (own check) | S16, F16 |
-| Shift simulation of every chain | all four chains (1818, 1801, 1802 and 1818 flip-flops) pass on the netlist written from the final database (flush, random, rest, capture, 9,091 shifts of each chain, 0 errors), without delays | F16 |
-| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F16 |
+| Setup at the slow corner with OCV, every mode | met: func +1.006 ns, shift +0.551 ns, capture +0.551 ns; typical and fast met in every mode; recovery and removal met (test-mode RST_N: recovery +1.943 ns at the slow corner, removal +1.617 ns at the fast corner) | S17 |
+| Hold at the slow and fast corners, every mode | met: +0.082 ns at the slow corner and +0.053 ns at the fast corner in every mode | S17 |
+| Fail bus inputs change no earlier than 1.0 ns and settle within 4.5 ns of FCLK at the pad | setup +3.923 ns (FB_DATA[26]), hold +0.082 ns (FB_DATA[3]), slow corner, func; SCAN_EN and RST_N take the same window in shift and capture: SCAN_EN setup +3.866 ns, RST_N as above | S17 (scripts/port_slacks.py) |
+| SPI_MOSI settles within 32 ns of the falling SCK edge, SPI_MISO within 10 ns of it (30 ns before the rising edge) | SPI_MOSI setup +4.647 ns, SPI_MISO +2.092 ns, slow corner | S17 (scripts/port_slacks.py) |
+| FREEZE and IRQ at the pad within 12 ns of FCLK | met: worst status output setup slack +2.960 ns (FREEZE, slow corner, func); in shift the latest scan output (TRIGGERED) has +1.764 ns | S17 (scripts/port_slacks.py) |
+| Outputs into a 10 pF board load | every output timed into 10 pF; the output pads are listed as macro pins held to their tables, and electrical passes (28 of 28) | S17 |
+| 90 pads: 70 signal, 6 core VDD, 6 core VSS, 8 I/O supply, core supply on every edge | 70 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS; core VDD and VSS on every edge (doc/pins.rst, which `make pins` on F17 left unchanged) | F17 |
+| Insertion delay at most 3.5 ns, FCLK skew at most 0.6 ns, at each corner | met. func: FCLK insertion 3.248 / 2.062 / 1.390 ns (slow / typical / fast), skew 0.398 / 0.289 / 0.243 ns; SCK insertion 2.322 / 1.476 / 0.989 ns. Shift and capture: FCLK insertion 3.260 / 2.070 / 1.397 ns (an SPI register on group 3's clock), skew 0.411 / 0.297 / 0.250 ns | F17 (`make check-clock-tree`) |
+| Static IR drop at most 2% at 1.25 times each load | workload, the heavier load at 49.93 mW: 0.361% VDD and 0.289% VSS at 1.25 times (3.46 and 2.77 mV at the load); shift load at 28.14 mW: 0.189% and 0.161%; own check with the SRAM power corrected (runs/ir.rst). Sign-off's ir check passes | F17, S17 |
+| TopMetal2 wide-line spacing | no pair closer than 5 um over 50 um (own check passes) | F17 |
+| Shift groups within 5% in flip-flop count | 1818 / 1801 / 1802 / 1818, 0.9% | F17 |
+| Hold buffers under 8% of cell area | 0.84% (452 delay cells, 7,352 um2 of 873,109 um2) | F17 |
+| Starting utilization 52% on a square die | 51.79% on the scan netlist that placement starts from, die 3031.56 um square, core 2328.48 um | F17 (F16's floorplan) |
+| About 31,000 instances | 30,760 synthesized cells (sign-off's figure), FIRST_FAIL_ENTRIES = 2 | S17 |
+| Routing on Metal1 to Metal5, DRC and LVS clean | DRC and LVS clean, no router marker, no net over the antenna ratio, no pin over its slew or capacitance limit; every signal wire on Metal1 to Metal5 (own check) | S17, F17 |
+| Shift simulation of every chain | all four chains (1818, 1801, 1802 and 1818 flip-flops) pass on the netlist written from the final database (flush, random, rest, capture, 9,091 shifts of each chain, 0 errors), without delays | F17 |
+| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist (1859 FCLK edges each) | F17 |
 
 Closed: specification and review table, reference model, RTL, self-checking testbench (ten runs, coverage and
 mutants in CI, the POST_LIMIT proof), constraints for the three modes, cell count and FIRST_FAIL_ENTRIES, RTL freeze
 (outline below), the flow from synthesis to GDS with seal ring and density fill and a timing ECO on sign-off's view,
-run as one `make signoff` (F16), setup, hold, recovery and removal in every mode and corner, slew and capacitance,
-antenna, the limit loop, FCLK skew and insertion in func mode (F16, S16), the reset of the SRAM inputs (no SRAM
+run as one `make signoff` (F16) with the ECO stage eco_sck after it (F17), setup, hold, recovery and removal in
+every mode and corner, slew and capacitance, antenna, the limit loop, FCLK skew and insertion in every mode (F17,
+S17; `make check-clock-tree` failed in shift and capture on F16), the reset of the SRAM inputs (no SRAM
 input changes between FCLK edges when RST_N falls; `make check-reset-skew` fails on the previous RTL and passes on
 this one), SCAN_EN and the test-mode RST_N window timed in shift and capture, starting utilization on the scan
 netlist, the mutant survivors of seed 2 (92 proved by `make check-read-data` and 104 by `make check-post-limit` to
 change no output), DRC and LVS, four-state simulation, scan shift simulation of every chain on the final netlist, TopMetal2 spacing, IR drop for both loads, hold buffer area, group balance, the pin list
-(doc/pins.rst), the record of sign-off's figures (runs/signoff.csv, renewed from F16's build), the hand-off views
-(`make handoff` and `make check-handoff` on F16: 15 of 15 checks, the Liberty's port timing within 0.0001 ns of
+(doc/pins.rst), the record of sign-off's figures (runs/signoff.csv, renewed from F17's build), the hand-off views
+(`make handoff` and `make check-handoff` on F17: 15 of 15 checks, the Liberty's port timing within 0.0001 ns of
 static timing on sign-off's parasitics at each corner, the SPEF of each corner equal to sign-off's in nets and
 capacitance), the integration notes (doc/integration.rst), CI.
 
 Open:
 
-- FCLK insertion and skew in the test modes (F16, `make check-clock-tree` fails). In shift and capture the SPI
-  flip-flops take group 3's clock through the SPI clock multiplexer and end 3.811 ns after FCLK at the slow corner
-  (limit 3.5 ns), and the FCLK skew is 0.962 ns at the slow corner and 0.642 ns at the typical one (limit 0.6 ns).
-  The ECO's own repair for these pins (delay cells taken out, clock pins moved to the tree's first net) left 31 of
-  them over 3.4 ns in round 2 and 32 in rounds 4 and 6. F15 met both on the smaller die (3.452 ns, 0.496 ns). No
-  further ECO was run.
 - sign-off's routing top_layer item counts the signal ports, whose pins are the bond pads on TopMetal2, as nets
-  above Metal5. It stays a 'tool:' row in signoff/pending. It was tried again in S16 with the same result, and
-  signoff's layout guide says that ports count. `make check-signal-layers` stands in and passes on F16 (every
-  signal wire on Metal1 to Metal5).
+  above Metal5. It stays a 'tool:' row in signoff/pending. It was tried again on F16's database with `signoff run --only routing`
+  and in S17, with the same result, and signoff's layout guide says that ports count. `make check-signal-layers`
+  stands in and passes on F17 (every signal wire on Metal1 to Metal5).
 
 Weaknesses found and not mended: survivor 92 of mutant seed 2 has no killing test, because no pin shows it, and
 `make check-read-data` proves that it changes no output (runs/bench.rst); that proof now leaves out loads between
@@ -100,7 +94,7 @@ and corner but does not fail on it, so clock slew is judged by sign-off alone.
 Release 1.0 is commit `a7763b1`, with run F13 and sign-off S13 at commit `06836a0` (flow of `ea970ea`): SIGNOFF
 FAIL, 27 checks passed, clocks (clock pin slew, 2 pins) and record failed, routing top_layer open ('tool:'). It is
 not signed off. Its hand-off views and doc/integration.rst came from F13. CI passed on it (`.ci/run` with an empty
-HOME, 12 steps, 15 min 55 s). The run of record has since moved to F16 and S16 (Status above), a layout of a changed
+HOME, 12 steps, 15 min 55 s). The run of record has since moved to F17 and S17 (Status above), a layout of a changed
 RTL, constraints and floorplan; no release has been cut from it.
 
 ## RTL freeze
@@ -112,15 +106,15 @@ first-level cells, so all 512 SRAM outputs had to leave their channels, and the 
 channel. At commit `4b94077` the reset synchronizer took over the assertion of RST_N as well as its release, the SRAM
 address and data registers lost their reset and the SRAM enables became synchronously cleared, because an
 asynchronous clear could change an SRAM input between edges and write a wrong row (runs/pass9.rst). The bench,
-coverage, mutants, equivalence and gate-level simulation pass on this RTL (S16). The outline:
+coverage, mutants, equivalence and gate-level simulation pass on this RTL (S17). The outline:
 
 | Figure | Value |
 |---|---|
-| Standard-cell area of the scan netlist at the floorplan | 696,588 um2, counting each group flip-flop at its scan twin's area (F16) |
+| Standard-cell area of the scan netlist at the floorplan | 696,588 um2, counting each group flip-flop at its scan twin's area (F16, whose floorplan F17 keeps) |
 | SRAM area (eight 1024x64) | 2,111,569 um2 |
 | Core | 2328.48 x 2328.48 um at (350.40, 351.54), 5.422 mm2, 51.79% utilization |
 | Die | 3031.56 x 3031.56 um, 9.190 mm2 (the lock's die-area goal allows 9.2 mm2) |
-| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 883,295 um2 (run S16) |
+| Standard-cell area of the routed die (tree, repair, ECO and hold cells in) | 883,299 um2 (run S17) |
 
 ## Documents
 
@@ -156,7 +150,7 @@ flow is copied into the repository.
 | `make picture-final` | The final die without fill in runs/pictures/final.png, the cells coloured by unit |
 | `make mouth-crossings` | The nets whose routed wires cross the pin channel mouths of the final database, by driver |
 | `make cell-area` | The standard-cell area by class in every stage database (runs/area.rst) |
-| `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds and a closing round), and GDS stages |
+| `make cts`, `make route`, `make eco`, `make gds` | The clock tree, routing, timing ECO on the routed database (six rounds, a closing round, then eco_sck, which gives the falling-edge SCK-domain registers their own clock branches in the test modes), and GDS stages |
 | `make timing-final` | Slow-corner timing of the final database in every mode on its own extraction |
 | `make pins` | The pin list in doc/pins.rst, from the final database |
 | `make handoff` | The hand-off views in build/handoff: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of every mode |

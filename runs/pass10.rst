@@ -67,8 +67,8 @@ extraction, the ECO check and the GDS:
    * - GDS (seal ring and fill)
      - 673
 
-A clean rebuild of ``4898162`` from an empty build folder, at the same thread count, ran beside sign-off to show
-that F17 rebuilds from committed files (section "Rebuild" below).
+A clean rebuild of ``4898162`` from an empty build folder, at the same thread count, wrote the same final database
+(section "Rebuild" below).
 
 The ECO check passed every mode and corner:
 
@@ -203,10 +203,12 @@ that it names.
 Rebuild
 -------
 
-A fresh clone at ``4898162`` with an empty build folder ran ``make build/flow/final.gds NUM_CORES=7`` from 21:42,
-beside sign-off and CI. Its place.odb, cts.odb, routed.odb and eco1.odb are equal byte for byte to F16's, and its
-extracted parasitics differ from F16's only in the date line. The rest of the rebuild was still running when this
-record was written.
+A fresh clone at ``4898162`` with an empty build folder ran ``make build/flow/final.gds NUM_CORES=7`` from 21:42 to
+01:52, beside sign-off and CI (route 3337 s, ECO rounds 8749 s, eco_sck 719 s, GDS 658 s). Every database it wrote
+equals F17's byte for byte: place.odb, cts.odb, routed.odb, eco1.odb to eco4.odb, eco7.odb, final.odb and the DEFs
+of eco7 and final. Its ECO check report equals F17's, its extracted parasitics differ from F17's only in the date
+line, and its GDS has the same 10,991,110 records as F17's, equal once the date fields of the library and structure
+headers are left out. F17 therefore rebuilds from the committed files of ``4898162``.
 
 The routing top_layer item
 --------------------------

@@ -18,8 +18,9 @@ The design is **not signed off**. The run of record is F17 (runs/pass10.rst). It
 `make signoff NUM_CORES=7` in a fresh clone at commit `1fdaa0d`, from an empty build folder) up to its seven ECO
 rounds, followed by the ECO stage eco_sck of commit `4898162`, which gives the falling-edge SCK-domain registers
 their own clock branches in the test modes. F16's final database served as eco7.odb, since no input of the stages
-before eco_sck changed. A clean rebuild of `4898162` from an empty build folder, at the same thread count, ran
-beside sign-off to show that F17 rebuilds from committed files; runs/pass10.rst gives its state.
+before eco_sck changed. A clean rebuild of `4898162` from an empty build folder (`make build/flow/final.gds
+NUM_CORES=7`, 4 h 10 min beside sign-off) wrote a final database equal to F17's byte for byte, and the same GDS
+but for its date fields, so F17 rebuilds from committed files.
 
 Its sign-off S17 gave **SIGNOFF OPEN**: 29 checks passed, DRC (5,537 s), LVS (24 of 24, 2,193 s), antenna,
 electrical, slack (63 of 63), clocks (33 of 33), crossings, placement, power, IR drop, gate-level simulation,

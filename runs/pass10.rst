@@ -204,9 +204,8 @@ Rebuild
 -------
 
 A fresh clone at ``4898162`` with an empty build folder ran ``make build/flow/final.gds NUM_CORES=7`` from 21:42 to
-01:52, beside sign-off and CI (route 3337 s, ECO rounds 8749 s, eco_sck 719 s, GDS 658 s). Every database it wrote
-equals F17's byte for byte: place.odb, cts.odb, routed.odb, eco1.odb to eco4.odb, eco7.odb, final.odb and the DEFs
-of eco7 and final. Its ECO check report equals F17's, its extracted parasitics differ from F17's only in the date
+01:52, beside sign-off and CI (route 3337 s, ECO rounds 8749 s, eco_sck 719 s, GDS 658 s). All 24 databases and 9 DEFs
+that it wrote, from floorplan.odb to final.odb and final.def, equal F17's byte for byte. Its ECO check report equals F17's, its extracted parasitics differ from F17's only in the date
 line, and its GDS has the same 10,991,110 records as F17's, equal once the date fields of the library and structure
 headers are left out. F17 therefore rebuilds from the committed files of ``4898162``.
 

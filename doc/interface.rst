@@ -570,17 +570,20 @@ outputs of chain 3's pulse and not half a pulse later.
 RST_N in the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In both test modes RST_N reaches every flip-flop that has a reset directly, without the synchronizer. Release it 1.0 to
-4.5 ns after a rising FCLK edge, with the fail bus timing. The release then reaches the FCLK root registers (the
-rotation and the scan enable) before the next edge, and every other flip-flop within four FCLK periods, because every
-group rests on the first four edges after the release.
+In both test modes RST_N reaches every flip-flop that has an asynchronous reset directly, without the synchronizer.
+Release it 1.0 to 4.5 ns after a rising FCLK edge, with the fail bus timing. The release then reaches the FCLK root
+registers (the rotation and the scan enable) before the next edge, and every other flip-flop within four FCLK periods,
+because every group rests on the first four edges after the release.
 
 While RST_N is low:
 
-* every flip-flop with a reset is cleared at once, the SPI target's included, so the scan chains lose what they hold,
+* every flip-flop with an asynchronous reset is cleared at once, the SPI target's included, so the scan chains lose
+  what they hold,
+* the SRAM enable registers clear only at a clock edge, so they keep their value, and the first FCLK edge after
+  TEST_MODE falls can write one word into each SRAM pair,
 * the group clocks stop and the scan enable inside the chip falls at once, so FREEZE, IRQ, ARMED and TRIGGERED show
   their functional outputs, which are 0, and SPI_MISO is 0,
-* the SRAM contents and the SPI holding registers, which have no reset, are kept.
+* the SPI holding registers, which have no reset, are kept, and so are the SRAM contents while TEST_MODE is high.
 
 When RST_N rises, the rotation starts from its beginning with a rest. Counting the rising FCLK edges from the first one
 after RST_N rises, the scan enable inside the chip takes SCAN_EN at edge 4, as at the end of any rotation:
